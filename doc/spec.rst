@@ -651,11 +651,16 @@ constraints share each path between the two sides as follows.
      - 470 ps
      - 445 ps
      - 470 ps
-   * - ``mir*``
+   * - ``mir*`` outputs
      - 491 ps
      - 246 ps
      - 245 ps
      - 670 ps
+   * - ``mirM_ready``
+     - 491 ps
+     - 176 ps
+     - 315 ps
+     - 600 ps
    * - ``punt_*``
      - 722 ps
      - 361 ps
@@ -664,7 +669,10 @@ constraints share each path between the two sides as follows.
 
 The boundary ports share the full period about evenly. The channels share
 the top's port budget, and the top's part covers the clamp, the port
-buffer and the wire across the strip or band.
+buffer and the wire across the strip or band. The ready inputs keep more
+inside the partition, since they end on the enables of the output clock
+gates, which are clocked one leaf cluster ahead of the registers; the
+top's part there is only a port buffer and about 10 um of wire.
 
 The top's clock tree reaches ``u_sw/clk`` earlier than its own registers by
 the partition's insertion delay at each corner, as the partition's timing

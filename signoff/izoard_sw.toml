@@ -30,11 +30,16 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 # PORT BUDGETS
 # The top registers the far end of the wr, cfg and sw ports, and the 915 ps left after uncertainty is shared
-# about evenly. The channels keep the top's pin budgets plus the top's share of the path behind its pins.
+# about evenly. The channels keep the top's pin budgets plus the top's share of the path behind its pins,
+# which is smaller for the mirror ready inputs, whose clock gates are clocked early.
 [[timing.port]]
 name = ["wr*", "cfg_*", "sw_*"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "mir?_ready"
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "mir*"

@@ -59,7 +59,11 @@ for {set chain 0} {$chain <= $host_chain} {incr chain} {
   set_output_delay {*}$edge -min 0 $scan_output
 }
 
-set_input_delay {*}$clk_edge -max [expr {$clk_period / 4.0}] [get_ports scan_en]
+# The flow's constraints may give scan_en less of the period outside (scan_en_outside, in ps).
+if {![info exists scan_en_outside]} {
+  set scan_en_outside [expr {$clk_period / 4.0}]
+}
+set_input_delay {*}$clk_edge -max $scan_en_outside [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 
 # ASYNCHRONOUS RESETS

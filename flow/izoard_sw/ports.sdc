@@ -24,10 +24,13 @@ set_output_delay {*}$clk_edge -max 470 $boundary_outputs
 set_output_delay {*}$clk_edge -min 0 $boundary_outputs
 
 # MAIN CLOCK: MIRROR CHANNELS
-# The top's 424 ps at its pins leaves 491 ps between this register and the pin. The top keeps 246 ps of
-# that for its clamps, port buffers and the east strip, so 670 ps lie outside the partition.
+# The top's 424 ps at its pins leaves 491 ps between this register and the pin. For the outputs the top
+# keeps 246 ps of that for its clamps, port buffers and the east strip, so 670 ps lie outside the
+# partition. Each ready input reaches the enables of its channel's output clock gates, which are clocked
+# a leaf cluster ahead of the registers, so it keeps 315 ps inside and the top 176 ps for its buffer and
+# wire.
 set mirror_inputs [get_ports mir?_ready]
-set_input_delay {*}$clk_edge -max 670 $mirror_inputs
+set_input_delay {*}$clk_edge -max 600 $mirror_inputs
 set_input_delay {*}$clk_edge -min 0 $mirror_inputs
 
 set mirror_outputs [get_ports {mir?_valid mir?_sop mir?_eop mir?_data*}]
@@ -64,7 +67,11 @@ for {set chain 0} {$chain <= $host_chain} {incr chain} {
   set_output_delay {*}$edge -min 0 $scan_output
 }
 
-set_input_delay {*}$clk_edge -max [expr {$clk_period / 4.0}] [get_ports scan_en]
+# The flow's constraints may give scan_en less of the period outside (scan_en_outside, in ps).
+if {![info exists scan_en_outside]} {
+  set scan_en_outside [expr {$clk_period / 4.0}]
+}
+set_input_delay {*}$clk_edge -max $scan_en_outside [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 
 # ASYNCHRONOUS RESET
@@ -78,5 +85,10 @@ set_false_path -hold -from [get_ports host_rst_n]
 # Each is bounded to one clk period, so the bits of a Gray pointer arrive within one update of each other.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
+
+# sw_rst_n also clears the host-side reset synchronizer. Its input delay counts from the registers' mean
+# clock arrival, which -ignore_clock_latency leaves in, so its bound is two clk periods: the tree's latency
+# and the 470 ps outside take most of the first.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports sw_rst_n] -to [get_clocks host_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
