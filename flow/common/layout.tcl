@@ -246,6 +246,19 @@ proc insert_clock_buffer {net loads master name location} {
   return $buffer
 }
 
+proc remove_clock_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 proc attach_macro_clocks {detached master} {
   foreach entry $detached {
     lassign $entry port iterm net
@@ -344,4 +357,118 @@ proc report_layout {stage corners started {extra {}}} {
   puts $file [format "%-22s %.1f" run_minutes [expr {([clock seconds] - $started) / 60.0}]]
   close $file
   puts [string trim [exec cat $::report_dir/${stage}_figures.txt]]
+}
+
+# SCAN ORDER
+# Chains are stitched by location before the tree exists, so neighbours in a
+# chain often hang on different leaf clusters, and their shift paths need
+# hold buffers for the skew between them. Once the tree is built, each
+# chain visits its flops one leaf net at a time, in the order in which the
+# stitched chain first reached each net. The first and the last flop keep
+# their places, so the chain's length, polarity and tail are unchanged.
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return $iterm
+    }
+    if {$depth > 0 && [regexp {^(BUF|HB)} $master]} {
+      set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc remove_dead_buffers {nets} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "" ||
+        ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    lappend nets $input
+  }
+  return $removed
+}
+
+proc reorder_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set moved 0
+  set touched {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set in_buffer [$block findInst scan_in_buffer_$chain]
+    if {$in_buffer eq "NULL"} {
+      error "scan order: no scan_in_buffer_$chain"
+    }
+    set flops {}
+    set net [[$in_buffer findITerm Y] getNet]
+    while 1 {
+      set iterm [scan_successor $net 8]
+      if {$iterm eq ""} {
+        error "scan order: chain $chain breaks after [llength $flops] flops"
+      }
+      set inst [$iterm getInst]
+      if {[string match scan_out_buffer_* [$inst getName]]} {
+        break
+      }
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set groups {}
+    foreach flop [lrange $flops 1 end-1] {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order [list $first]
+    dict for {leaf members} $groups {
+      lappend order {*}$members
+    }
+    lappend order $last
+    if {[llength $order] != [llength $flops]} {
+      error "scan order: chain $chain lost flops"
+    }
+
+    set previous $first
+    foreach flop [lrange $order 1 end] {
+      set si [$flop findITerm SI]
+      set source [[$previous findITerm QN] getNet]
+      if {[$si getNet] ne $source} {
+        lappend touched [$si getNet]
+        $si disconnect
+        $si connect $source
+        incr moved
+      }
+      set previous $flop
+    }
+    puts "scan order: chain $chain, [llength $flops] flops on [dict size $groups] leaf nets"
+  }
+  puts "scan order: $moved scan inputs moved, [remove_dead_buffers $touched] scan buffers removed"
 }

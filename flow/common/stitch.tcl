@@ -60,6 +60,63 @@ proc strip_order {flops} {
   return [lmap entry [concat $west $east] {lindex $entry 0}]
 }
 
+# CHAIN TAIL
+# scan_out shows the last flop of its chain, so each chain ends on a register
+# that reset clears (names from scan_chain_tails), and scan_out is known once
+# reset has acted. The candidate nearest the end moves there.
+proc is_tail {inst} {
+  foreach pattern $::scan_chain_tails {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A strip without such a register borrows the nearest one from a strip that
+# has several.
+proc lend_tails {strips} {
+  for {set index 0} {$index < [llength $strips]} {incr index} {
+    set strip [lindex $strips $index]
+    if {[llength [lmap inst $strip {expr {[is_tail $inst] ? $inst : [continue]}}]] > 0} {
+      continue
+    }
+    lassign [[lindex $strip end] getLocation] end_x end_y
+    set best {}
+    for {set other 0} {$other < [llength $strips]} {incr other} {
+      set tails [lmap inst [lindex $strips $other] {expr {[is_tail $inst] ? $inst : [continue]}}]
+      if {[llength $tails] < 2} {
+        continue
+      }
+      foreach inst $tails {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other $inst]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "stitch: no register that reset clears ($::scan_chain_tails) to end a chain of [llength $strip] flops"
+    }
+    lassign $best distance other inst
+    set donor [lindex $strips $other]
+    set position [lsearch -exact $donor $inst]
+    lset strips $other [lreplace $donor $position $position]
+    lset strips $index [concat $strip [list $inst]]
+  }
+  return $strips
+}
+
+proc end_on_reset_register {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {[is_tail [lindex $chain $index]]} {
+      return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+    }
+  }
+  error "stitch: no register that reset clears ($::scan_chain_tails) in a chain of [llength $chain] flops"
+}
+
 proc pin_x {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -75,6 +132,7 @@ foreach {clock count} $scan_chains {
     set end [expr {($strip + 1) * [llength $flops] / $count - 1}]
     lappend strips [strip_order [lrange $flops $begin $end]]
   }
+  set strips [lmap strip [lend_tails $strips] {end_on_reset_register $strip}]
 
   # Strips from west to east take the ports of their clock from west to east.
   set ports {}

@@ -58,6 +58,7 @@ foreach clock $clock_ports {
       [list [expr {$x_sum / [llength $loads]}] $tap_y]]
     lappend tap_nets [[[$tap findITerm Y] getNet] getName]
     dict set tap_homes $tap [$tap getLocation]
+    dict set tap_sinks $tap [list $clock [lmap load $loads {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}]]
     puts "clock: ${clock}_${side}_tap drives [llength $loads] registers"
   }
 }
@@ -65,7 +66,8 @@ foreach clock $clock_ports {
 # CLOCK TREES
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $tap_nets \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
 
 # The tree builder moves each tap to the root of its tree, which would leave
 # the port's wires to the taps running across the partition. The taps go back
@@ -75,6 +77,7 @@ dict for {tap home} $tap_homes {
   $tap setLocation {*}$home
 }
 attach_macro_clocks $session_pins $macro_clock_buffer
+reorder_scan_chains [tcl::mathop::+ {*}[dict values $scan_chains]]
 
 # PARTITION BRANCHES
 # The partition's registers sit behind its own tree, whose mean depth its
@@ -109,6 +112,41 @@ proc balance_gap {clock pin_name insertion corner} {
 
 set ::clock_tree_built 1
 read_constraints
+
+# SMALL TAPS
+# A tap with a few registers (the clamp enables on the east strip) reaches
+# them sooner than the other tap reaches its tree's leaves. Each round
+# puts one delay buffer between such a tap and its registers until they lie
+# within the tolerance of their clock's mean arrival. A buffer that leaves
+# them further off than before is taken out again.
+set balance_corner [lindex $repair_corners 0]
+dict for {tap entry} $tap_sinks {
+  lassign $entry clock pins
+  set last {}
+  for {set round 0} {$round < $tap_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock $balance_corner]
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [pin_arrival $pin $clock $balance_corner]}]
+    }
+    set gap [expr {$mean - $sum / [llength $pins]}]
+    puts [format "clock: %s round %d, its registers %.1f ps before the mean" [$tap getName] $round $gap]
+    if {[llength $last] && abs($gap) > abs([lindex $last 1])} {
+      remove_clock_buffer [lindex $last 0]
+      puts "clock: [$tap getName] overshoots, last delay buffer taken out"
+      break
+    }
+    if {$gap <= $balance_tolerance} {
+      break
+    }
+    set net [[$tap findITerm Y] getNet]
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set last [list [insert_clock_buffer $net $loads $clock_delay_buffer [$tap getName]_delay_$round \
+      [$tap getLocation]] $gap]
+  }
+}
+
 foreach entry $partition_pins {
   lassign $entry clock iterm port_net
   set pin [[$iterm getMTerm] getName]
@@ -122,15 +160,22 @@ foreach entry $partition_pins {
   }
 
   set balance_corner [lindex $repair_corners 0]
+  set last {}
   for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
     set gap [balance_gap $clock $pin_name [dict get $insertion $balance_corner] $balance_corner]
     puts [format "clock: %s round %d, registers here %.1f ps after the partition's mean" $pin_name $round $gap]
+    if {[llength $last] && abs($gap) > abs([lindex $last 1])} {
+      remove_clock_buffer [lindex $last 0]
+      puts "clock: $pin_name overshoots, last delay buffer taken out"
+      break
+    }
     if {abs($gap) <= $balance_tolerance} {
       break
     }
     if {$gap > 0} {
-      insert_clock_buffer [$iterm getNet] [list $iterm] $clock_delay_buffer partition_${clock}_delay_$round $location
+      set last [list [insert_clock_buffer [$iterm getNet] [list $iterm] $clock_delay_buffer \
+        partition_${clock}_delay_$round $location] $gap]
       continue
     }
     set loads {}
@@ -142,8 +187,8 @@ foreach entry $partition_pins {
     if {[llength $loads] == 0} {
       error "cts: $clock has no register tree below its port to delay"
     }
-    insert_clock_buffer $port_net $loads $clock_delay_buffer register_${clock}_delay_$round \
-      [dict get $port_homes $clock]
+    set last [list [insert_clock_buffer $port_net $loads $clock_delay_buffer register_${clock}_delay_$round \
+      [dict get $port_homes $clock]] $gap]
   }
   estimate_parasitics -placement
   foreach corner $repair_corners {

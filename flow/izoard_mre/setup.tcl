@@ -13,6 +13,8 @@ set scan_enable_fanout 32
 set scan_ports 22                      ;# four always-on chains, then the partition's eighteen
 
 # SCAN CHAINS
+# Each chain ends on a valid flag, which reset clears, so scan_out is known after reset.
+set scan_chain_tails {*valid_q_reg *valid_reg *valid_q*_reg}
 set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # FLOORPLAN
@@ -70,6 +72,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*}
 set fast_vt *_ASAP7_75t_SL
 set placement_density 0.60
 set cell_padding 1
+set band_buffer BUFx4_ASAP7_75t_L          ;# pairs at the ends of the south band
 set setup_margin 0.0
 
 # CLOCK TREE
@@ -80,6 +83,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 30
 set clock_cluster_diameter 40          ;# um
+# Long branches are buffered by the tree builder itself, which balances them;
+# buffers added after it on a long leaf wire left some registers 110 ps late.
+set clock_buffer_distance 60           ;# um
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set trunk_layers M4:M7
 set hold_margin 5                      ;# ps
@@ -87,6 +93,7 @@ set hold_buffer_percent 30
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 8                ;# ps between the partition's mean arrival and the registers here
 set balance_rounds 16
+set tap_balance_rounds 30
 
 # ROUTING
 # Detailed routing starts only from a global route without overflow whose
@@ -95,3 +102,9 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_wns_limit -25                ;# ps
 set antenna_rounds 3
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO
+# A macro's clock is delayed in the ECO only while its outputs keep this much
+# more slack than its inputs miss by.
+set eco_macro_rounds 3
+set eco_macro_margin 50                ;# ps

@@ -20,8 +20,10 @@ split_clock_gates $clock_cluster_size
 # CLOCK TREES
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
 attach_macro_clocks $detached $macro_clock_buffer
+reorder_scan_chains [tcl::mathop::+ {*}[dict values $scan_chains]]
 detailed_placement
 estimate_parasitics -placement
 
