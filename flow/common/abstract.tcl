@@ -23,15 +23,14 @@ read_db $level_dir/$source_stage.odb
 
 # A view written after the tree carries the tree's insertion delay, so the
 # constraints are read as they are once the tree is built, with the clocks
-# propagated. A routed database is extracted.
+# propagated. A routed database is timed with the final stage's extraction.
 if {$source_stage ne "place"} {
   set ::clock_tree_built 1
 }
 read_constraints
 set_parasitics
 if {$source_stage eq "final"} {
-  source $flow_dir/common/layout.tcl
-  extract_routed_parasitics $abstract_dir/${level}_$corner.spef $corner
+  read_spef $level_dir/final.spef
 } else {
   estimate_parasitics -placement
 }

@@ -4,7 +4,7 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/floorplan_util.tcl
 source $flow_dir/common/layout.tcl
 set started [clock seconds]
-load_layout route $repair_corners
+load_layout eco $repair_corners
 set ::clock_tree_built 1
 read_constraints
 

@@ -9,16 +9,14 @@ read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # ANTENNAS
 # Each antenna round costs another detailed route, so it runs only on a miss.
 set rounds 0
 while {[check_antennas -report_file $report_dir/route_antennas.rpt] && $rounds < $antenna_rounds} {
   repair_antennas
-  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
   incr rounds
 }
 
