@@ -25,8 +25,8 @@ SDC_$(PARTITION) ?= $(FLOW)/$(PARTITION)/place.sdc
 SDC_$(TOP) ?= $(FLOW)/$(TOP)/place.sdc
 ABSTRACT_SDC := $(FLOW)/$(PARTITION)/abstract.sdc
 
-.PHONY: all synth place stitch cts groute route final partition-views views abstract bumps ci-flow check-floorplan check-floorplan-case ci clean-flow FORCE
-.PHONY: signoff-bench signoff-early model model-test
+.PHONY: all synth place stitch cts groute route eco final partition-views views abstract bumps ci-flow check-floorplan check-floorplan-case ci clean-flow FORCE
+.PHONY: signoff-bench signoff-coverage signoff-early model model-test
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -182,7 +182,15 @@ $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/groute.odb $(LAYOUT_LIBS) $(LAYOUT_VIE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/stamps/route
 	$(call RUN_STAGE,$(1),route,$(FLOW)/common/route.tcl,,$(LAYOUT_THREADS))
 
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/route.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
+	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) \
+	  "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING $(FLOW)/$(1)/setup.tcl\#ECO \
+	  $(LAYOUT_VIEWS_$(1))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco
+	$(call RUN_STAGE,$(1),eco,$(FLOW)/common/eco.tcl,,$(LAYOUT_THREADS))
+
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/eco.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/final.tcl $(LAYOUT_TCL) \
 	  "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING $(LAYOUT_VIEWS_$(1))
 
@@ -263,6 +271,8 @@ groute: $(LEVELS:%=$(BUILD)/%/groute.odb)
 
 route: $(LEVELS:%=$(BUILD)/%/route.odb)
 
+eco: $(LEVELS:%=$(BUILD)/%/eco.odb)
+
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/reports/layout.png) \
   $(PARTITION_VIEW_DIR)/$(PARTITION).lef $(PARTITION_TIMING_VIEWS)
 
@@ -299,9 +309,16 @@ signoff-bench:
 	$(SIGNOFF) signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(PARTITION)
 	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(TOP)
 
+signoff-coverage:
+	@status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --only coverage --out $(BUILD)/signoff/coverage_$(level) || status=1;) \
+	exit $$status
+
+# The partition is not routed here, so the top's early run reads the views written from its placement.
 signoff-early: $(LEVELS:%=$(BUILD)/%/place.odb)
 	$(SIGNOFF) signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/place.odb --out $(BUILD)/signoff/early_$(PARTITION)
-	$(SIGNOFF) signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.odb --out $(BUILD)/signoff/early_$(TOP)
+	$(SIGNOFF) signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.odb --out $(BUILD)/signoff/early_$(TOP) \
+	  -D partition_views=$(ABSTRACT_DIR)
 
 # MODELS
 model:
@@ -310,7 +327,7 @@ model:
 model-test:
 	$(MAKE) -C model test
 
-CI_TARGETS := model-test signoff-bench ci-flow check-floorplan check-floorplan-case signoff-early
+CI_TARGETS := model-test signoff-bench signoff-coverage ci-flow check-floorplan check-floorplan-case signoff-early
 
 ci:
 	@passed=0; failed=0; \
@@ -412,3 +429,70 @@ checks-case: $(CELL_LIBS) $(VIEWS)
 	  CHECK_CASE=tests/cases/vt_all_slvt.tcl $(UTILIZATION) > $(CASE_DIR)/utilization.log 2>&1
 	grep -E "^(utilization|slvt|PASS|FAIL)" $(CASE_DIR)/utilization.log
 	grep -q "^FAIL utilization $(PARTITION): SLVT share" $(CASE_DIR)/utilization.log
+
+# HAND-OFF VIEWS
+# The top's views for chip integration, written from its final database. Each Liberty view is timed in a session
+# with one corner loaded, under the layout's constraints, in which scan_en is free, so that it holds the arcs of
+# both the functional and the shift paths. Each mode's SDC is written as read at the slow corner, with the port
+# budgets fixed to the reference pins chosen there. The SPEF files are the sign-off run's own extraction of each
+# level, so a sign-off run must come first.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_TCL := $(FLOW)/common/handoff.tcl
+HANDOFF_SPEF := $(foreach level,$(LEVELS),$(CORNERS:%=$(HANDOFF_DIR)/$(level)_%.spef))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
+  $(LEVELS:%=$(HANDOFF_DIR)/%.v) $(HANDOFF_SPEF) $(TIMING_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc) $(HANDOFF_DIR)/$(TOP).upf
+
+.PHONY: handoff signoff
+
+$(BUILD)/$(TOP)/stamps/handoff: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(CELL_LIBS) $(VIEWS) $(PARTITION_TIMING_VIEWS) FORCE
+	@$(STAMP) $@ $< $(wildcard $(FLOW)/$(TOP)/*.sdc) $(HANDOFF_TCL) $(LAYOUT_TCL) $(VIEWS) $(PARTITION_TIMING_VIEWS)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(BUILD)/$(TOP)/stamps/handoff
+	$(call RUN_STAGE,$(TOP),handoff_lef,$(HANDOFF_TCL),CORNER=none HANDOFF_DIR=$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD)/$(TOP)/stamps/handoff
+	$(call RUN_STAGE,$(TOP),handoff_$*,$(HANDOFF_TCL),CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(BUILD)/$(TOP)/stamps/handoff
+	$(call RUN_STAGE,$(TOP),handoff_$*,$(HANDOFF_TCL),CORNER=slow MODE=$* SDC_FILE=$(FLOW)/$(TOP)/$*.sdc \
+	  HANDOFF_DIR=$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(BUILD)/$(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.v: $(BUILD)/%/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).upf: doc/power_intent.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+define handoff_spef
+$(HANDOFF_DIR)/$(1)_$(2).spef: $(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(2)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+
+handoff: $(HANDOFF_VIEWS)
+
+# SIGN-OFF
+# Both levels are built to GDS, then signed off, the partition first, since the top's run needs its verdict.
+# A whole run takes hours, and the verdict is the last line of each level's run (OPEN exits 0). The project's
+# checks read the parasitics that these runs leave in build/signoff, and the hand-off views come last. Every
+# step runs even when an earlier one fails, and the last line then names the steps that failed. The sign-off
+# runs have lines of their own, apart from the calls of make, so that make -n only prints them.
+SIGNOFF_WHOLE = signoff run -j 8 --record
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+
+signoff:
+	+@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k final || echo layout >> $(SIGNOFF_FAILED)
+	$(SIGNOFF_WHOLE) signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION) || echo $(PARTITION) >> $(SIGNOFF_FAILED)
+	$(SIGNOFF_WHOLE) signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || echo $(TOP) >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k checks || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k handoff || echo handoff >> $(SIGNOFF_FAILED)
+	@test ! -s $(SIGNOFF_FAILED) || { echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; false; }

@@ -1,6 +1,11 @@
 include = ["signoff/izoard_mre.limits.toml", "flow/izoard_mre/bumps.toml"]
 design = "designs/izoard_mre.json"
 
+# The partition is timed by the views written from its routed database. An early run of the top, made before
+# the partition is routed, points this at the views written from its placement.
+[vars]
+partition_views = "build/izoard_sw/views"
+
 [files]
 synth = "build/izoard_mre/synth.v"
 odb = "build/izoard_mre/final.odb"
@@ -40,9 +45,9 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "izoard_sw"
-lef = "build/izoard_sw/abstract/izoard_sw.lef"
+lef = "$partition_views/izoard_sw.lef"
 gds = "build/izoard_sw/final.gds"
-lib = { slow = "build/izoard_sw/abstract/izoard_sw_slow.lib", typical = "build/izoard_sw/abstract/izoard_sw_typical.lib", fast = "build/izoard_sw/abstract/izoard_sw_fast.lib" }
+lib = { slow = "$partition_views/izoard_sw_slow.lib", typical = "$partition_views/izoard_sw_typical.lib", fast = "$partition_views/izoard_sw_fast.lib" }
 
 # PORT BUDGETS IN SHIFT
 # Shift keeps the functional budgets at the pins, and scan ports get a quarter of their clock's period.
