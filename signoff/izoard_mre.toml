@@ -1,5 +1,7 @@
 include = ["signoff/izoard_mre.limits.toml", "flow/izoard_mre/bumps.toml"]
 design = "designs/izoard_mre.json"
+# The netlist simulations, proofs and decks of a design this size get three times the default time-outs.
+patience = 3
 
 # The partition is timed by the views written from its routed database. An early run of the top, made before
 # the partition is routed, points this at the views written from its placement.

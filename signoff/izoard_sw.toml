@@ -1,5 +1,7 @@
 include = ["signoff/izoard_sw.limits.toml", "flow/izoard_sw/bumps.toml"]
 design = "designs/izoard_sw.json"
+# The netlist simulations, proofs and decks of a design this size get three times the default time-outs.
+patience = 3
 
 [files]
 synth = "build/izoard_sw/synth.v"

@@ -77,7 +77,7 @@ foreach net [$block getNets] {
   set near_buffer [odb::dbInst_create $block $band_master ${name}_$from]
   set far_buffer [odb::dbInst_create $block $band_master ${name}_$to]
   set band_net [odb::dbNet_create $block ${name}_band]
-  set far_net [odb::dbNet_create $block ${name}_$to]
+  set far_net [odb::dbNet_create $block ${name}_${to}_net]
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $far_net
