@@ -8,7 +8,7 @@ THREADS := 6
 export TMPDIR := /tmp
 export FLOW_HOME PLATFORM_DIR
 
-LAYOUT_THREADS := 8
+LAYOUT_THREADS := 12
 OPENROAD = openroad -no_init -no_splash -exit -threads
 YOSYS = yosys -q
 STAMP = $(PYTHON) scripts/stamp.py
@@ -81,7 +81,7 @@ ABSTRACT_$(PARTITION) :=
 ABSTRACT_$(TOP) := $(PARTITION_LEF) $(PARTITION_VIEWS)
 
 # LAYOUT
-# Stitching, the clock tree, routing and streaming run on eight threads and
+# Stitching, the clock tree, routing and streaming run on twelve threads and
 # time the slow and the fast corner. The top's stages from the tree on read
 # the partition's views written from its own tree or routing, as set by
 # PARTITION_VIEW_STAGE.
@@ -177,14 +177,15 @@ $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/stamps/groute
 $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/groute.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/route.tcl $(LAYOUT_TCL) \
 	  "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" \
-	  $(FLOW)/$(1)/setup.tcl\#ROUTING $(LAYOUT_VIEWS_$(1))
+	  $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" $(LAYOUT_VIEWS_$(1))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/stamps/route
 	$(call RUN_STAGE,$(1),route,$(FLOW)/common/route.tcl,,$(LAYOUT_THREADS))
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) \
-	  "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING $(FLOW)/$(1)/setup.tcl\#ECO \
+	  "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" \
+	  $(FLOW)/$(1)/setup.tcl\#ECO \
 	  $(LAYOUT_VIEWS_$(1))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco

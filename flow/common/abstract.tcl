@@ -23,14 +23,14 @@ read_db $level_dir/$source_stage.odb
 
 # A view written after the tree carries the tree's insertion delay, so the
 # constraints are read as they are once the tree is built, with the clocks
-# propagated. A routed database is timed with the final stage's extraction.
+# propagated. A routed database is timed with its own stage's extraction.
 if {$source_stage ne "place"} {
   set ::clock_tree_built 1
 }
 read_constraints
 set_parasitics
-if {$source_stage eq "final"} {
-  read_spef $level_dir/final.spef
+if {$source_stage in {route eco final}} {
+  read_spef $level_dir/$source_stage.spef
 } else {
   estimate_parasitics -placement
 }

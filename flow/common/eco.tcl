@@ -119,12 +119,14 @@ puts "eco: [llength $changed] new or resized cells, [llength $nets] nets routed 
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set rounds 0
-while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $rounds < $antenna_rounds} {
-  repair_antennas
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-  incr rounds
+if {[llength $changed]} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $rounds < $antenna_rounds} {
+    repair_antennas
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    incr rounds
+  }
 }
 filler_placement $fill_cells
 global_connect

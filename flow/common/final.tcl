@@ -31,5 +31,9 @@ foreach inst [$block getInsts] {
 close $file
 
 # FIGURES
-extract_routed_parasitics $level_dir/final.spef $repair_corners
+# Nothing is routed here, so the ECO's extraction serves.
+file copy -force $level_dir/eco.spef $level_dir/final.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $level_dir/final.spef
+}
 report_layout final $repair_corners $started

@@ -8,15 +8,28 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# TRUNK RULE
+# The trunk's double-width wires leave non-rectangular joints at their vias
+# on M4 and M5 (Rect Only), which the router can't clear, so the trunk is
+# routed at the default width. Its global route kept the wider tracks.
+set trunks 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr trunks
+  }
+}
+puts "route: non-default rule taken off $trunks trunk nets"
+
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS
 # Each antenna round costs another detailed route, so it runs only on a miss.
 set rounds 0
 while {[check_antennas -report_file $report_dir/route_antennas.rpt] && $rounds < $antenna_rounds} {
   repair_antennas
-  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   incr rounds
 }
 

@@ -103,6 +103,9 @@ set route_wns_limit -25                ;# ps
 set antenna_rounds 3
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
+# DETAILED ROUTE
+set route_iterations 30                ;# the router's own limit is 64
+
 # ECO
 # A macro's clock is delayed in the ECO only while its outputs keep this much
 # more slack than its inputs miss by.
