@@ -40,7 +40,7 @@ input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
 [[timing.port]]
-name = "mir?_ready"
+name = ["mir0_ready", "mir1_ready", "mir2_ready"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
