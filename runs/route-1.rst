@@ -1,0 +1,76 @@
+First routed pass
+=================
+
+This pass took both levels from placement to GDS. It started from the
+causes found in the first clock trees (cts-1.rst) and fixed them in the
+constraints and the flow, not in the RTL.
+
+Clock trees and global route
+----------------------------
+
+Four changes went into the constraints and the tree stage (commits
+9deb9bd and 8e2c071):
+
+- The flow's constraints no longer give ``scan_en`` a quarter of the
+  period outside. Sign-off holds it constant in every mode, and repair had
+  spent itself on its tree to 24,000 scan flops and 880 clock gates.
+- The mirror ready inputs keep 315 ps inside the partition (600 ps
+  outside), since they end on clock-gate enables that are clocked a leaf
+  cluster ahead of the registers. The top keeps 176 ps for its buffer and
+  wire.
+- ``sw_rst_n`` into the host reset synchronizer has a bound of two clk
+  periods. Its input delay counts from the registers' mean arrival, which
+  ``-ignore_clock_latency`` leaves in, so one period could not be met.
+- The tree builder buffers long branches itself (every 60 um). Before,
+  buffers added after it on one long leaf wire left 56 punt FIFO
+  registers 110 ps late, and hold repair could not close their scan
+  paths.
+
+The largest gain came from the scan order. Chains are stitched by
+location before the tree exists, so neighbours in a chain hung on
+different leaf nets, and 13,914 shift paths needed hold buffers. After the
+tree, each chain now visits its flops one leaf net at a time (first and
+last flop in place, so length and polarity are unchanged). A partition
+chain of 1,408 flops now visits between 64 and 367 leaf nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, slow corner
+     - cts-1 (b31e9cd)
+     - this pass (8e2c071)
+   * - register arrival, 1st to 99th percentile
+     - 395 to 469 ps
+     - 379 to 444 ps
+   * - setup WNS after the tree
+     - -190.7 ps
+     - -55.0 ps
+   * - TNS after the tree
+     - -98.5 ns
+     - -0.26 ns
+   * - hold WNS after the tree, SS / FF
+     - -122.8 / -104.4 ps
+     - +6.7 / +1.2 ps
+   * - hold endpoints and buffers at the tree
+     - 13,914 and 14,970
+     - 3,489 and 7,368
+   * - cell area after the tree
+     - 15,945 um2
+     - 15,330 um2
+   * - global route: setup WNS, hold WNS, overflow
+     - -175.4 ps, -97.3 ps, 0 (stopped in hold repair)
+     - -58.8 ps, +8.5 ps, 0
+
+The partition's global route misses by 58.8 ps on the write data of a
+buffer macro (``u_buffer_ram.u_bank2_lo/wd_in[70]``). The macro's clock
+pin hangs on the clock-gate branch of the tree and is clocked at 289 ps,
+170 ps ahead of the launching register, while its read paths keep more
+than 500 ps. The detailed route starts from this database (limit -60 ps),
+and the ECO stage delays such a macro's clock.
+
+At the top, the one net between the west column and the east strip (the
+reset of the seven clamp-enable registers) ran straight across the
+partition and stopped the global route (GRT-0116, 245 gcells of overflow
+on one net). It now reaches the east strip through a buffer pair at the
+ends of the south band. With the partition's tree-stage views, the top's
+global route then met hold with 0 overflow and missed setup by 3.5 ps.

@@ -81,14 +81,21 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-bench and mutant checks at both levels, the flow through placement of both
-levels with its checks for unconstrained endpoints, unmatched constraints,
-illegal macros and unconnected supplies, the floorplan and scan target
-check (and its bad input), and the sign-off command's early constraint
-checks on both placed databases. It ends with a line `ci: N passed, N
-failed`.
+bench and mutant checks and its RTL coverage check at both levels, the
+flow through placement of both levels with its checks for unconstrained
+endpoints, unmatched constraints, illegal macros and unconnected supplies,
+the floorplan and scan target check (and its bad input), and the sign-off
+command's early constraint checks on both placed databases. It ends with a
+line `ci: N passed, N failed`.
 
-Other targets: `make synth`, `make place`, `make views` (the SRAM power
-views), `make abstract`, `make bumps`, and `make model` (the two Murphi
-models, about four minutes, outside CI). `build/` holds every result and
-is never committed.
+`make signoff` builds both levels from a clean checkout to GDS, runs the
+whole sign-off of the partition and then of the top (`--record` writes
+`runs/signoff.csv`), the project's own checks (`make checks`) and the
+top's hand-off views (`make handoff`: GDS, LEF, Liberty at three corners,
+netlists, SPEF and each mode's SDC, in `build/handoff/`). The layout
+stages are `synth`, `place`, `stitch`, `cts`, `groute`, `route`, `eco` and
+`final`, each a target of its own that saves a database in
+`build/LEVEL/`. Other targets: `make views` (the SRAM power views), `make
+abstract`, `make partition-views`, `make bumps`, and `make model` (the two
+Murphi models, about four minutes, outside CI). `build/` holds every
+result and is never committed.
