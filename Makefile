@@ -8,7 +8,7 @@ THREADS := 6
 export TMPDIR := /tmp
 export FLOW_HOME PLATFORM_DIR
 
-LAYOUT_THREADS := 12
+LAYOUT_THREADS := 14
 OPENROAD = openroad -no_init -no_splash -exit -threads
 YOSYS = yosys -q
 STAMP = $(PYTHON) scripts/stamp.py
@@ -81,7 +81,7 @@ ABSTRACT_$(PARTITION) :=
 ABSTRACT_$(TOP) := $(PARTITION_LEF) $(PARTITION_VIEWS)
 
 # LAYOUT
-# Stitching, the clock tree, routing and streaming run on twelve threads and
+# Stitching, the clock tree, routing and streaming run on fourteen threads and
 # time the slow and the fast corner. The top's stages from the tree on read
 # the partition's views written from its own tree or routing, as set by
 # PARTITION_VIEW_STAGE.

@@ -13,6 +13,13 @@ foreach corner $repair_corners {
 }
 report_layout eco_initial $repair_corners $started
 
+if {!$eco_repair} {
+  file copy -force $level_dir/route.spef $level_dir/eco.spef
+  save_stage eco
+  report_layout eco $repair_corners $started [list macro_clock_delays 0 changed_cells 0]
+  exit
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {

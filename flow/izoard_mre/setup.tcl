@@ -105,8 +105,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # DETAILED ROUTE
 set route_iterations 30                ;# the router's own limit is 64
+# Rows holding SLVT cells need SLVT fillers too.
+lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # ECO
+set eco_repair 1
 # A macro's clock is delayed in the ECO only while its outputs keep this much
 # more slack than its inputs miss by.
 set eco_macro_rounds 3

@@ -97,8 +97,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # DETAILED ROUTE
 set route_iterations 30                ;# the router's own limit is 64
+# Rows holding SLVT cells need SLVT fillers too.
+lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # ECO
+# The first routed pass takes the partition to GDS without the ECO's repair,
+# and the misses it leaves are listed.
+set eco_repair 0
 # A macro's clock is delayed in the ECO only while its outputs keep this much
 # more slack than its inputs miss by.
 set eco_macro_rounds 3
