@@ -1079,7 +1079,20 @@ reached at a queue depth of 16.
 RTL freeze
 ----------
 
-RTL freeze has not been declared, and the outline is not yet locked. At
-freeze the outline is fixed from the measured area after the clock tree
-and hold repair, and it joins the locked limits together with the queue
-depth and the number of scan chains.
+RTL freeze is declared after the first routed pass (runs/route-1.rst).
+That pass called for no change to the RTL: the mirror ready paths were
+closed by moving the partition's budget split (see "Partition boundary"),
+and its other misses lie in the clock tree, the scan order and the
+routing. From here a change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, named in its commit message. The queue
+depth stays at 16 and the scan configuration at 22 chains. RTL coverage
+is checked in CI by the sign-off command's coverage check at both levels.
+
+The outline is fixed from the area measured at the partition's global
+route after the clock tree and hold repair: 15,409 um2 of cells in the
+partition, 2,271 um2 in the top and 12,376 um2 of SRAMs, 30,056 um2 in
+all. At 53% the core needs 56,709 um2, which twice as tall as wide gives
+a core of 168.4 x 336.8 um and, with the 1 um inset, a die of 171 x 342 um
+(58,482 um2). The first routed pass still ran on the 167 x 334 um outline,
+where the engine fills 54.9% of the core, so the next floorplan moves to
+the frozen outline.

@@ -68,9 +68,35 @@ pin hangs on the clock-gate branch of the tree and is clocked at 289 ps,
 than 500 ps. The detailed route starts from this database (limit -60 ps),
 and the ECO stage delays such a macro's clock.
 
+On the tree-stage netlists of both levels (8e2c071), the scan shift
+simulation passes through the partition's 18 reordered chains (24,480
+flops, 4,259 shift cycles at 4.0 ns), and the four-state reset check
+passes: 17 control outputs are known at all 8,193 samples over 506 clk
+cycles, where the stitched placement netlists of cts-1 left ``scan_out``
+unknown.
+
 At the top, the one net between the west column and the east strip (the
 reset of the seven clamp-enable registers) ran straight across the
 partition and stopped the global route (GRT-0116, 245 gcells of overflow
 on one net). It now reaches the east strip through a buffer pair at the
 ends of the south band. With the partition's tree-stage views, the top's
 global route then met hold with 0 overflow and missed setup by 3.5 ps.
+
+Detailed route
+--------------
+
+The partition's first detailed route ran on eight threads beside other
+work and took 34 minutes for its first iteration, which left 36,471
+markers. A trial of the top on the partition's tree-stage views showed
+why the route would not finish: the trunk's double-width rule left Rect
+Only markers on M4 and M5 where its wires meet their vias, and the router
+kept 46 of them through 16 iterations. Both routes were stopped. The
+trunk now routes at the default width (its global route kept the wider
+tracks), the router stops after 30 iterations, and the layout stages run
+on fourteen threads (commit 34433f0). Without the rule the top's route
+converged to 0 markers in its eighth iteration.
+
+The top's route then stopped at filler placement (DPL-0050): rows that
+hold SLVT cells need SLVT fillers, and only LVT fillers were listed. That
+stop would have cost the partition's route too, which was restarted with
+both lists (commit 0fc9988).

@@ -26,15 +26,16 @@ in `signoff/`, and the run records in `runs/`.
 
 ## Status
 
-The design is not signed off, and RTL freeze has not been declared. The
-RTL, the testbench, the models and the constraints are complete, and both
-levels are placed on the designed floorplan and meet setup at the slow
-corner after placement with ideal clocks. The first clock trees and
-global routes (runs/cts-1.rst) miss timing by 175 ps in the partition and
-74 ps at the top, for causes that are understood (a reset-input
-constraint, the mirror-ready budget split, and the partition's gated and
-ungated clock branches out of balance). No level is detail-routed, so no
-GDS exists and no whole sign-off run has been made. Misses are listed in
+The design is not signed off. RTL freeze is declared (doc/spec.rst, "RTL
+freeze"), and RTL coverage runs in CI. The first routed pass
+(runs/route-1.rst) closed the clock-tree causes found in runs/cts-1.rst in
+the constraints and the flow: the partition's setup after the tree went
+from -190.7 ps to -55.0 ps and its hold from -122.8 ps to +6.7 ps, and its
+global route missed by 58.8 ps with no overflow. The top, on the
+partition's tree-stage views, met hold and missed setup by 3.5 ps at
+global route, and its detailed route converged to 0 markers. The
+partition's detailed route, the GDS of both levels and the whole sign-off
+runs are in progress and not yet recorded here. Misses are listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -45,16 +46,16 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | +8.2 ps (partition) and met (top) after placement; -175 ps and -74 ps at the first global route | place-2, 88d8fe2; cts-1, b31e9cd | open |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | global route: partition -58.8 ps, top -3.5 ps (on the partition's tree-stage views) | route-1, 8e2c071 | open |
 | host clock 800 MHz, asynchronous | met after placement at both levels | place-2, 88d8fe2 | open: sign-off timing |
-| hold at SS and FF, 8 ps uncertainty | after the first tree: partition -97 ps (SS), top -31 ps (FF) at global route | cts-1, b31e9cd | open |
+| hold at SS and FF, 8 ps uncertainty | global route: partition +8.5 ps (SS) and +1.5 ps (FF), top +18.5 ps and +4.9 ps | route-1, 8e2c071 | open: sign-off timing |
 | modes func, iso, shift | constraints, exceptions and taps pass the early check at both levels | signoff early, 88d8fe2 | open: whole sign-off run |
 | tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC, met after placement | place-2, 88d8fe2 | open: sign-off timing |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
 | about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,179 synthesized (66,357 partition, 11,822 top) at depth 16 | sizing, fc12711 | depth 16 is the accepted depth nearest the estimate |
-| outline twice as tall as wide at 53% utilization | 167 x 334 um, 51.2% at placement | place-2, 88d8fe2 | open: fixed at RTL freeze, after the tree and hold repair |
+| outline twice as tall as wide at 53% utilization | 167 x 334 um, where the engine fills 54.9% after the partition's global route; the frozen outline from that area is 171 x 342 um (58,482 um2) | route-1, 8e2c071 | open: the next floorplan moves to the frozen outline |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
 | signals on M1 to M7, M8 and M9 power only | routing layers set to M2..M7, grid on M8/M9 | make check-floorplan, 88d8fe2 | open: routed check |
 | SLVT at most 32% of cells | 1 of 70,767 partition cells, 6 of 13,629 top cells after placement | place-2, 88d8fe2 | open: after repair |
@@ -62,8 +63,8 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | not run | | open |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros (estimate, typical-only Liberty) | make views | open: sign-off power run |
 | isolation check on the final netlist | passes on the stitched placement netlists (every clamped output low, 300 decisions as predicted) | scripts/isolation_check.py, b31e9cd | open: final netlist |
-| scan chains within one domain, at most 1,500 flops | stitched: 17 x 1,408 or 1,409 and 1 x 538 in the partition, 4 x 809 at the top; the shift simulation passes through all 22 chains | cts-1, b31e9cd | open: scan_out unknown after reset (signoff/pending) |
-| RTL coverage, 90% of lines and branches | lines 99.8% (816 of 818), branches 99.7% (328 of 329) at the top | signoff --only coverage, 56fc67f | met; not yet in CI (it joins at RTL freeze) |
+| scan chains within one domain, at most 1,500 flops | 17 x 1,408 or 1,409 and 1 x 538 in the partition, 4 x 809 at the top, each ending on a register that reset clears and reordered by leaf net after the tree; the shift simulation passes through the partition's 18 chains, and the four-state reset check passes (17 control outputs known at 8,193 samples), both on the tree-stage netlists | route-1, 8e2c071 | open: final netlists |
+| RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff --only coverage, 3f2b6df | met; in CI (make signoff-coverage) |
 | mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 25 of 30 and 17 of 20 | signoff bench, 9e9393e | partition listed in signoff/pending |
 
 ## Tools
