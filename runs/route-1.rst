@@ -73,7 +73,9 @@ simulation passes through the partition's 18 reordered chains (24,480
 flops, 4,259 shift cycles at 4.0 ns), and the four-state reset check
 passes: 17 control outputs are known at all 8,193 samples over 506 clk
 cycles, where the stitched placement netlists of cts-1 left ``scan_out``
-unknown.
+unknown. The top's netlist for that run had its band net renamed by hand,
+as commit 486040a now does in the flow, since Icarus refused the net that
+shared its buffer's name.
 
 At the top, the one net between the west column and the east strip (the
 reset of the seven clamp-enable registers) ran straight across the
