@@ -109,7 +109,9 @@ set route_iterations 30                ;# the router's own limit is 64
 lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # ECO
-set eco_repair 1
+# The ECO's incremental global route at the top ended congested (GRT-0116)
+# in the first routed pass, so the top goes to GDS without its repair.
+set eco_repair 0
 # A macro's clock is delayed in the ECO only while its outputs keep this much
 # more slack than its inputs miss by.
 set eco_macro_rounds 3
