@@ -1088,11 +1088,12 @@ review finding or a failing test, named in its commit message. The queue
 depth stays at 16 and the scan configuration at 22 chains. RTL coverage
 is checked in CI by the sign-off command's coverage check at both levels.
 
-The outline is fixed from the area measured at the partition's global
-route after the clock tree and hold repair: 15,409 um2 of cells in the
-partition, 2,271 um2 in the top and 12,376 um2 of SRAMs, 30,056 um2 in
-all. At 53% the core needs 56,709 um2, which twice as tall as wide gives
-a core of 168.4 x 336.8 um and, with the 1 um inset, a die of 171 x 342 um
-(58,482 um2). The first routed pass still ran on the 167 x 334 um outline,
-where the engine fills 54.9% of the core, so the next floorplan moves to
-the frozen outline.
+The outline is fixed from the area measured on the routed databases of
+the first pass by the utilization check: 17,681 um2 of standard cells in
+both levels, 432 um2 of taps and 12,376 um2 of SRAMs, 30,489 um2 in all.
+At 53% the core needs 57,526 um2, which twice as tall as wide gives a core
+of 169.6 x 339.2 um. With the 1 um inset and rounded up, the die is 172 x
+344 um (59,168 um2), whose 170 x 342 um core the same area fills to
+52.4%. The first routed pass still ran on the 167 x 334 um outline, where
+the engine fills 55.7% of the core, so the next floorplan moves to the
+frozen outline.

@@ -102,3 +102,42 @@ The top's route then stopped at filler placement (DPL-0050): rows that
 hold SLVT cells need SLVT fillers, and only LVT fillers were listed. That
 stop would have cost the partition's route too, which was restarted with
 both lists (commit 0fc9988).
+
+Both levels then routed to 0 markers, the partition in seven iterations
+(66 minutes for the stage on fourteen threads) and the top in eight. The
+partition's setup read worse once extracted than at global route, and the
+ECO that was to take it (macro clock delays, setup and hold repair on the
+routed database) did not run in this pass. At the top the ECO added 117
+cells and its incremental global route ended congested (GRT-0116), so the
+top also went to GDS from its route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after detailed route, extracted
+     - izoard_sw
+     - izoard_mre
+   * - setup WNS, slow
+     - -106.3 ps
+     - -13.6 ps
+   * - TNS, slow
+     - -9.33 ns
+     - -0.08 ns
+   * - hold WNS, slow / fast
+     - -17.0 / -28.1 ps
+     - +0.9 / -8.1 ps
+   * - router markers, antenna rounds
+     - 0, 0
+     - 0, 0
+   * - standard-cell area
+     - 15,409 um2
+     - 2,271 um2 of its own
+
+The top was built on the views written from the partition's tree stage
+and signed off with the views written from the routed
+partition, one corner to a session. The utilization check on the routed
+databases gives 66.7% for the partition and 55.7% for the engine, and 132
+SLVT cells of 102,474. On the final netlists the four-state reset check
+(17 control outputs known at all 8,193 samples) and the isolation check
+(every clamped output low at all 1,692 samples, 300 decisions as
+predicted) pass.

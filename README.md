@@ -55,14 +55,14 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
 | about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,179 synthesized (66,357 partition, 11,822 top) at depth 16 | sizing, fc12711 | depth 16 is the accepted depth nearest the estimate |
-| outline twice as tall as wide at 53% utilization | 167 x 334 um, where the engine fills 54.9% after the partition's global route; the frozen outline from that area is 171 x 342 um (58,482 um2) | route-1, 8e2c071 | open: the next floorplan moves to the frozen outline |
+| outline twice as tall as wide at 53% utilization | 167 x 334 um, where the routed engine fills 55.7% (make check-utilization); the frozen outline from that area is 172 x 344 um (59,168 um2) | route-1, 465f2e8 | open: the next floorplan moves to the frozen outline |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
 | signals on M1 to M7, M8 and M9 power only | routing layers set to M2..M7, grid on M8/M9 | make check-floorplan, 88d8fe2 | open: routed check |
-| SLVT at most 32% of cells | 1 of 70,767 partition cells, 6 of 13,629 top cells after placement | place-2, 88d8fe2 | open: after repair |
+| SLVT at most 32% of cells | 132 of 102,474 cells in the routed engine (0.1%), 127 of 84,960 in the partition | make check-utilization, 465f2e8 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline | make bumps, 88d8fe2 | closed |
 | static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | not run | | open |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros (estimate, typical-only Liberty) | make views | open: sign-off power run |
-| isolation check on the final netlist | passes on the stitched placement netlists (every clamped output low, 300 decisions as predicted) | scripts/isolation_check.py, b31e9cd | open: final netlist |
+| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 300 decisions as predicted | make check-isolation, 465f2e8 | met |
 | scan chains within one domain, at most 1,500 flops | 17 x 1,408 or 1,409 and 1 x 538 in the partition, 4 x 809 at the top, each ending on a register that reset clears and reordered by leaf net after the tree; the shift simulation passes through the partition's 18 chains, and the four-state reset check passes (17 control outputs known at 8,193 samples), both on the tree-stage netlists | route-1, 8e2c071 | open: final netlists |
 | RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff --only coverage, 3f2b6df | met; in CI (make signoff-coverage) |
 | mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 25 of 30 and 17 of 20 | signoff bench, 9e9393e | partition listed in signoff/pending |
