@@ -110,3 +110,43 @@ this file.
      - 1
      -
      - 2,280; cts-1.rst
+   * - route-1
+     - 8e2c071
+     - izoard_sw
+     - global route
+     - -58.8
+     - -1,610
+     - +8.5
+     - 0
+     -
+     - 15,409; route-1.rst
+   * - route-1
+     - 8e2c071
+     - izoard_mre
+     - global route
+     - -3.5
+     - -4.7
+     - +18.5
+     - 0
+     -
+     - 2,271; route-1.rst
+   * - route-1
+     - 465f2e8
+     - izoard_sw
+     - detailed route
+     - -106.3
+     - -9,332
+     - -28.1 (FF)
+     - 0
+     - 0
+     - 15,409; route-1.rst
+   * - route-1
+     - 465f2e8
+     - izoard_mre
+     - detailed route
+     - -13.6
+     - -76.5
+     - -8.1 (FF)
+     - 0
+     - 0
+     - 2,271; route-1.rst
