@@ -141,3 +141,52 @@ SLVT cells of 102,474. On the final netlists the four-state reset check
 (17 control outputs known at all 8,193 samples) and the isolation check
 (every clamped output low at all 1,692 samples, 300 decisions as
 predicted) pass.
+
+Sign-off
+--------
+
+Both levels had a whole ``signoff run`` on these databases (commit
+465f2e8), the partition first, the top reading the views written from the
+routed partition. Each figure below is from those runs, on the slow corner
+for setup unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - izoard_sw
+     - izoard_mre
+   * - slack
+     - setup -106.3 ps (389 of 51,292 endpoints); hold -21.7 ps at FF on
+       scan inputs (125 endpoints)
+     - setup -20.8 ps in func and iso (29 of 7,372); hold -5.9 ps at FF
+       (14 endpoints)
+   * - electrical
+     - 476 pins over the 320 ps slew limit, worst 613 ps on clock-gate SE
+       pins
+     - one pin over, 446 ps
+   * - ir (static, at the workload)
+     - VDD_SW 7.33%, VSS 3.53% (limit 0.4%)
+     - VDD 3.58%, VSS 2.33% (limit 2%)
+   * - gatesim
+     - 0 of 24 runs: the channel monitor flags the clamps at cycle 0,
+       before reset, on synthesized and final netlists alike
+     - 24 of 24
+   * - rtl
+     - 6 of 7: ``sw_rst_n`` is declared synchronous in the design file but
+       only clears the reset synchronizers
+     - pass
+   * - routing, drc, lvs, equiv, power, grid, macros, crossings
+     - pass
+     - pass (drc: see the closing lines)
+
+The project's own checks on the final netlists: scan shift passes
+through the partition's 18 chains (24,480 flops, 4,259 shift cycles), the
+reset and isolation checks pass, and utilization and the SLVT share pass.
+Flat timing over both final netlists with sign-off's parasitics misses:
+setup -162.4 ps in func and iso (a tap input into a lane's first stage),
+hold -205.2 ps at SS and -156.1 ps at FF across the boundary, and hold
+-132.8 ps in shift at FF. Flat timing reads the partition's own routed
+tree, while the top was balanced on its tree-stage views, so the boundary
+hold misses are expected to fall once the top is rebuilt on the routed
+views.

@@ -10,13 +10,13 @@ channel on the host clock. The buffer, scheduler, channels and punt FIFO
 form a switched power domain (`izoard_sw`, hardened as a partition) that
 the board can turn off behind clamps in the always-on top (`izoard_mre`).
 
-![izoard_mre after the clock tree](doc/layout.png)
+![izoard_mre routed](doc/layout.png)
 
-The top level after its clock tree (commit b31e9cd, made by
-`scripts/stage_picture.sh izoard_mre cts doc/layout.png`): the always-on
-west column with the two session macros beside the tap pins, the
-partition `izoard_sw` (outline) against the east clamp strip, the M8 rows
-and the M9 straps under the bump columns. Nothing is detail-routed yet.
+The routed top with the routed partition merged in (commit 465f2e8, the
+final GDS drawn by `scripts/layout_image.py`, as `make final` does in
+`build/izoard_mre/reports/layout.png`): the always-on west column with
+the two session macros beside the tap pins, the partition `izoard_sw`
+against the east clamp strip, and the M8 rows and M9 straps over both.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`, `power_intent.upf`), the RTL in
@@ -26,17 +26,21 @@ in `signoff/`, and the run records in `runs/`.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared (doc/spec.rst, "RTL
-freeze"), and RTL coverage runs in CI. The first routed pass
-(runs/route-1.rst) closed the clock-tree causes found in runs/cts-1.rst in
-the constraints and the flow: the partition's setup after the tree went
-from -190.7 ps to -55.0 ps and its hold from -122.8 ps to +6.7 ps, and its
-global route missed by 58.8 ps with no overflow. The top, on the
-partition's tree-stage views, met hold and missed setup by 3.5 ps at
-global route, and its detailed route converged to 0 markers. The
-partition's detailed route, the GDS of both levels and the whole sign-off
-runs are in progress and not yet recorded here. Misses are listed in
-`signoff/pending`.
+The design is not signed off. Both levels are routed to GDS with no
+router marker, and each has had a whole sign-off run in every mode and
+corner (runs/route-1.rst), whose misses are listed in `signoff/pending`
+with their figures. RTL freeze is declared (doc/spec.rst, "RTL freeze"),
+and RTL coverage runs in CI.
+
+This first routed pass closed the clock-tree causes found in
+runs/cts-1.rst in the constraints and the flow, without touching the RTL.
+What remains open is timing (the partition misses setup by 106 ps on a
+buffer macro's write data, and no ECO ran on either level), flat timing
+across the boundary (the top was balanced on the partition's tree-stage
+views), static IR drop at both levels, slew on the scan-enable tree, and
+the partition's gate-level runs, which fail at cycle 0 in the bench's
+clamp monitor. DRC, LVS, routing, equivalence, power, crossings, clocks
+and the constraint checks pass at both levels where their runs finished.
 
 ## Targets and results
 
@@ -46,10 +50,10 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | global route: partition -58.8 ps, top -3.5 ps (on the partition's tree-stage views) | route-1, 8e2c071 | open |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition -106.3 ps (389 endpoints, no ECO), top -20.8 ps (29 endpoints); flat timing over both levels -162.4 ps | signoff runs and make check-flat-timing, 465f2e8 | open (signoff/pending) |
 | host clock 800 MHz, asynchronous | met after placement at both levels | place-2, 88d8fe2 | open: sign-off timing |
-| hold at SS and FF, 8 ps uncertainty | global route: partition +8.5 ps (SS) and +1.5 ps (FF), top +18.5 ps and +4.9 ps | route-1, 8e2c071 | open: sign-off timing |
-| modes func, iso, shift | constraints, exceptions and taps pass the early check at both levels | signoff early, 88d8fe2 | open: whole sign-off run |
+| hold at SS and FF, 8 ps uncertainty | sign-off: partition -21.7 ps at FF (125 scan-input endpoints), top -5.9 ps at FF (14 endpoints); flat timing -205.2 ps at SS across the boundary | signoff runs and make check-flat-timing, 465f2e8 | open (signoff/pending) |
+| modes func, iso, shift | whole sign-off runs at both levels in every mode and corner; sdc, constrained, exceptions, clocks and corners pass at the top | signoff runs, 465f2e8 | open: slack, electrical, IR (signoff/pending) |
 | tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC, met after placement | place-2, 88d8fe2 | open: sign-off timing |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
@@ -57,10 +61,10 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,179 synthesized (66,357 partition, 11,822 top) at depth 16 | sizing, fc12711 | depth 16 is the accepted depth nearest the estimate |
 | outline twice as tall as wide at 53% utilization | 167 x 334 um, where the routed engine fills 55.7% (make check-utilization); the frozen outline from that area is 172 x 344 um (59,168 um2) | route-1, 465f2e8 | open: the next floorplan moves to the frozen outline |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
-| signals on M1 to M7, M8 and M9 power only | routing layers set to M2..M7, grid on M8/M9 | make check-floorplan, 88d8fe2 | open: routed check |
+| signals on M1 to M7, M8 and M9 power only | sign-off routing check passes at both levels (no signal above M7, 0 router markers, no open or short); DRC and LVS pass at both levels | signoff runs, 465f2e8 | closed |
 | SLVT at most 32% of cells | 132 of 102,474 cells in the routed engine (0.1%), 127 of 84,960 in the partition | make check-utilization, 465f2e8 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline | make bumps, 88d8fe2 | closed |
-| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | not run | | open |
+| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | top VDD 3.58%, VSS 2.33%; partition VDD_SW 7.33%, VSS 3.53% | signoff runs, 465f2e8 | open (signoff/pending) |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros (estimate, typical-only Liberty) | make views | open: sign-off power run |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 300 decisions as predicted | make check-isolation, 465f2e8 | met |
 | scan chains within one domain, at most 1,500 flops | 17 x 1,408 or 1,409 and 1 x 538 in the partition, 4 x 809 at the top, each ending on a register that reset clears and reordered by leaf net after the tree; the shift simulation passes through the partition's 18 chains, and the four-state reset check passes (17 control outputs known at 8,193 samples), both on the tree-stage netlists | route-1, 8e2c071 | open: final netlists |
