@@ -176,7 +176,13 @@ for setup unless named.
      - 6 of 7: ``sw_rst_n`` is declared synchronous in the design file but
        only clears the reset synchronizers
      - pass
-   * - routing, drc, lvs, equiv, power, grid, macros, crossings
+   * - clocks
+     - port skew 121 ps against 47 ps (4 punt FIFO pointer registers on a
+       late leaf cluster); clock slew 205 ps at TT against 60 ps (101
+       pins)
+     - pass
+   * - routing, drc, lvs, equiv, power, grid, macros, crossings, sdc,
+       constrained, exceptions
      - pass
      - pass (drc: see the closing lines)
 
