@@ -7,10 +7,11 @@ cases through it step by step, recomputed its budgets, and reported only
 faults that they could show with a failing case. Findings that more than
 one reader made are merged. Every fix below is in the specification or the
 interface specification, and each names the testbench run (``+test=NAME``)
-or the check that covers it. The testbench runs named here pass. The
-four-state reset check, the isolation check, the scan shift simulation
-and flat timing are still being brought up, and the sign-off grid, IR and
-power checks have not been run yet.
+or the check that covers it. The testbench runs named here pass. On the
+final netlists of the first routed pass the four-state reset check, the
+isolation check and the partition's scan shift simulation pass, while
+flat timing misses across the boundary, and the sign-off grid and power
+checks pass while IR drop misses at both levels (runs/route-1.rst).
 
 Findings
 --------
@@ -252,7 +253,10 @@ handled by the sign-off command in the top's power analysis.
        of its own sign-off run by default, so the top's analysis carries
        the partition's workload current on VDD_SW.
      - The sign-off IR check at the top.
-     - open until the top's IR check has run
+     - open: in the first routed pass the top's run began before the
+       partition's had finished and gave ``u_sw`` 0 W, so its VDD_SW
+       figure carries no partition current; the runs must go in order,
+       as ``make signoff`` runs them
    * - 4
      - The idle status leaves out the mirror ports. With a receiver's
        ready low, a port still holds the end of a packet while idle reads
