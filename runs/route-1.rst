@@ -167,7 +167,8 @@ for setup unless named.
      - one pin over, 446 ps
    * - ir (static, at the workload)
      - VDD_SW 7.33%, VSS 3.53% (limit 0.4%)
-     - VDD 3.58%, VSS 2.33% (limit 2%)
+     - VDD 3.58%, VSS 2.33% (limit 2%); VDD_SW read with ``u_sw`` at 0 W,
+       since this run began before the partition's had finished
    * - gatesim
      - 0 of 24 runs: the channel monitor flags the clamps at cycle 0,
        before reset, on synthesized and final netlists alike

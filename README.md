@@ -66,7 +66,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | signals on M1 to M7, M8 and M9 power only | sign-off routing check passes at both levels (no signal above M7, 0 router markers, no open or short); LVS passes at both levels and DRC in the partition | signoff runs, 465f2e8 | closed for routing |
 | SLVT at most 32% of cells | 132 of 102,474 cells in the routed engine (0.1%), 127 of 84,960 in the partition | make check-utilization, 465f2e8 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline | make bumps, 88d8fe2 | closed |
-| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | top VDD 3.58%, VSS 2.33%; partition VDD_SW 7.33%, VSS 3.53% | signoff runs, 465f2e8 | open (signoff/pending) |
+| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | top VDD 3.58%, VSS 2.33% (its VDD_SW item ran with the partition at 0 W and shows nothing); partition VDD_SW 7.33%, VSS 3.53% | signoff runs, 465f2e8 | open (signoff/pending) |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros (estimate, typical-only Liberty) | make views | open: sign-off power run |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 300 decisions as predicted | make check-isolation, 465f2e8 | met |
 | scan chains within one domain, at most 1,500 flops | 17 x 1,408 or 1,409 and 1 x 538 in the partition, 4 x 809 at the top, each ending on a register that reset clears and reordered by leaf net after the tree; the shift simulation passes through the partition's 18 chains, and the four-state reset check passes (17 control outputs known at 8,193 samples), both on the tree-stage netlists | route-1, 8e2c071 | open: final netlists |
