@@ -182,10 +182,21 @@ for setup unless named.
        late leaf cluster); clock slew 205 ps at TT against 60 ps (101
        pins)
      - pass
-   * - routing, drc, lvs, equiv, power, grid, macros, crossings, sdc,
-       constrained, exceptions
+   * - drc
+     - pass (90 windows)
+     - one M8.S.5 marker (M8 spacing) at (89.80, 332.36) in the top's grid
+       at the north edge (116 of 578 windows)
+   * - power at the workload
+     - 78.7 mW
+     - 14.4 mW, as the top's run reports it
+   * - routing, lvs, equiv, grid, macros, crossings, sdc, constrained,
+       exceptions
      - pass
-     - pass (drc: see the closing lines)
+     - pass
+
+Verdicts: izoard_sw FAIL (gatesim, rtl, ir, slack, clocks, electrical;
+mutants open), izoard_mre FAIL (ir, drc, slack, electrical, levels). The
+figures are in runs/signoff.csv.
 
 The project's own checks on the final netlists: scan shift passes
 through the partition's 18 chains (24,480 flops, 4,259 shift cycles), the

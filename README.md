@@ -41,8 +41,8 @@ views), static IR drop at both levels, slew on the scan-enable tree, and
 the partition's gate-level runs, which fail at cycle 0 in the bench's
 clamp monitor, and the partition's clock skew and slew at the punt FIFO.
 Routing, LVS, equivalence, power, grid, crossings and the constraint
-checks (sdc, constrained, exceptions) pass at both levels, and DRC passes
-in the partition.
+checks (sdc, constrained, exceptions) pass at both levels. DRC passes in
+the partition and leaves one M8 spacing marker in the top's grid.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,179 synthesized (66,357 partition, 11,822 top) at depth 16 | sizing, fc12711 | depth 16 is the accepted depth nearest the estimate |
 | outline twice as tall as wide at 53% utilization | 167 x 334 um, where the routed engine fills 55.7% (make check-utilization); the frozen outline from that area is 172 x 344 um (59,168 um2) | route-1, 465f2e8 | open: the next floorplan moves to the frozen outline |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
-| signals on M1 to M7, M8 and M9 power only | sign-off routing check passes at both levels (no signal above M7, 0 router markers, no open or short); LVS passes at both levels and DRC in the partition | signoff runs, 465f2e8 | closed for routing |
+| signals on M1 to M7, M8 and M9 power only | sign-off routing check passes at both levels (no signal above M7, 0 router markers, no open or short); LVS passes at both levels, DRC in the partition, and the top's DRC leaves one M8.S.5 marker | signoff runs, 465f2e8 | routing closed; DRC open |
 | SLVT at most 32% of cells | 132 of 102,474 cells in the routed engine (0.1%), 127 of 84,960 in the partition | make check-utilization, 465f2e8 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline | make bumps, 88d8fe2 | closed |
 | static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | top VDD 3.58%, VSS 2.33% (its VDD_SW item ran with the partition at 0 W and shows nothing); partition VDD_SW 7.33%, VSS 3.53% | signoff runs, 465f2e8 | open (signoff/pending) |
