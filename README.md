@@ -42,7 +42,10 @@ the partition's gate-level runs, which fail at cycle 0 in the bench's
 clamp monitor, and the partition's clock skew and slew at the punt FIFO.
 Routing, LVS, equivalence, power, grid, crossings and the constraint
 checks (sdc, constrained, exceptions) pass at both levels. DRC passes in
-the partition and leaves one M8 spacing marker in the top's grid.
+the partition and leaves one M8 spacing marker in the top's grid. The
+top's hand-off views of this pass were written by running
+`flow/common/handoff.tcl` directly; `make signoff` and `make handoff` have
+not yet run end to end.
 
 ## Targets and results
 
