@@ -39,7 +39,7 @@ foreach x $columns i [lsearch -all $columns *] {
   foreach y $rows j [lsearch -all $rows *] {
     if {($i + $j) % 2 == 0} {
       set net $ground_net
-    } elseif {$i == 0 || $i == [llength $columns] - 1} {
+    } elseif {$i == 0} {
       set net $power_net
     } elseif {[microns [$partition_box xMin]] <= $x - $half && $x + $half <= [microns [$partition_box xMax]] &&
               [microns [$partition_box yMin]] <= $y - $half && $y + $half <= [microns [$partition_box yMax]]} {
@@ -55,7 +55,7 @@ foreach x $columns i [lsearch -all $columns *] {
     foreach strap $straps {
       lassign $strap x0 y0 x1 y1
       set strap_x [expr {($x0 + $x1) / 2}]
-      foreach offset [list [expr {-$half + 2}] 0 [expr {$half - 2}]] {
+      for {set offset [expr {-$half + 1}]} {$offset < $half} {set offset [expr {$offset + 2}]} {
         set point_y [expr {$y + $offset}]
         if {$point_y >= $y0 && $point_y <= $y1} {
           dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]

@@ -63,3 +63,20 @@ min = 4000                       # four beats per cycle through the buffer at th
 [[goal]]
 figure = "bench_workload_drops"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 172 x 344 um, twice as tall as wide, from the routed engine's area at 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 59100
+max = 59240
+
+[[goal]]
+figure = "width_um"
+min = 171.9
+max = 172.1
+
+[[goal]]
+figure = "height_um"
+min = 343.9
+max = 344.1

@@ -44,28 +44,17 @@ foreach band_y [list [expr {$band / 2}] [expr {$core_y1 - $core_y0 - $band / 2}]
 }
 
 # M8 AND M9 MESH
-# M8 rows carry VDD, VSS and VDD_SW across the whole die, and their pitch and
-# offset put a VDD and a VSS row into each band. M9 runs under the
-# bump columns, supply straps under the west half of each pad and VSS straps
-# under its east half.
 lassign $strap_m8 width spacing pitch offset
 add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset \
-  -nets [list $power_net $ground_net $switched_net]
+  -nets $m8_nets
 
-set columns [bump_columns $die_x1 $bump_pitch [lindex $bump_phase 0] $bump_pad]
-# Each pad half carries one net's straps, at the deck's maximum M9 width and
-# its spacing for wide lines.
-# With the two nets 2 um apart at the pad's centre, pdngen dropped the inner
-# strap of the second net without a message, so they stand 3 um apart.
-lassign $strap_m9 width spacing count gap
-set pitch [expr {$width + $spacing}]
-foreach column $columns {
-  set net [expr {$column in [list [lindex $columns 0] [lindex $columns end]] ? $power_net : $switched_net}]
-  set centre [expr {$column - $core_x0}]
-  add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -number_of_straps $count \
-    -offset [expr {$centre - $gap / 2 - $count * $pitch + $spacing}] -nets [list $net]
-  add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -number_of_straps $count \
-    -offset [expr {$centre + $gap / 2}] -nets [list $ground_net]
+lassign $strap_m9 width spacing
+set pair_pitch [expr {2 * ($width + $spacing)}]
+foreach region $m9_regions {
+  lassign $region net from to
+  set pairs [expr {int(floor(($to - $from + $spacing) / $pair_pitch))}]
+  add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pair_pitch -offset $from \
+    -number_of_straps $pairs -nets [list $ground_net $net]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

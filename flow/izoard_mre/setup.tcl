@@ -18,11 +18,10 @@ set scan_chain_tails {*valid_q_reg *valid_reg *valid_q*_reg}
 set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # FLOORPLAN
-# The placed engine filled 53.1% of a 164 x 328 um outline (15,666 um2 of
-# cells and 12,376 um2 of SRAMs). 167 x 334 um keeps it near 51% at
-# placement, which leaves the tree and hold repair room. At 166 x 332 um
-# pdngen could not join the VDD straps of the north band (PDN-0179).
-set die_area {0 0 167 334}
+# The outline is fixed at RTL freeze at 172 x 344 um, twice as tall as wide,
+# from the routed engine's area at 53% utilization. The partition takes the
+# added area: its write port sent long nets round itself at 67% utilization.
+set die_area {0 0 172 344}
 set core_margin 1.0
 set west_column 16.0                   ;# lanes, samplers, session macros, configuration
 set east_strip 4.0                     ;# mirror clamps and isolation-enable registers
@@ -48,8 +47,8 @@ set pin_groups {
 
 # POWER GRID
 # Bumps stand on a 40 um grid whose phase is fixed to the outline, VSS and a
-# supply alternating. The west-most and east-most supply columns carry VDD to
-# the west column and the east strip, the others VDD_SW over the partition.
+# supply alternating. The west column of sites carries VDD, every other
+# supply site VDD_SW over the partition.
 set power_net VDD
 set ground_net VSS
 set switched_net VDD_SW
@@ -57,15 +56,17 @@ set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.3}     ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.2 10.8 2.0}
-# The M8 rows and M9 straps carry the partition's current sideways from two
-# VDD_SW bump columns to its east edge, 60 um away. M8 rows are at their 2 um
-# maximum width, as dense as the spacing allows, and each pad half holds
-# three M9 straps of its net.
-# A pair of narrow straps at each band's centre was cut to slivers by the
-# rows beside it, so the rows themselves now cross the bands. At a pitch of
-# 10.24 um from this offset, a VDD and a VSS row lie in each band.
-set strap_m8 {2.0 1.2 10.24 0.4}      ;# width spacing pitch offset, groups of VDD, VSS and VDD_SW
-set strap_m9 {1.6 1.04 3 3.0}          ;# width spacing count, and the gap between the nets, on the 80 nm grid
+# M8 rows repeat VDD and three pairs of VSS and VDD_SW at their 2 um width
+# every 22.4 um, so VDD_SW and VSS each hold 27% of the layer and VDD 9%.
+# From this offset a VDD and a VSS row cross each band.
+set strap_m8 {2.0 1.2 22.4 1.32}      ;# width spacing pitch offset
+set m8_nets {VDD VSS VDD_SW VSS VDD_SW VSS VDD_SW}
+# M9 fills the die with VSS straps alternating with a supply: VDD over the
+# west column and the east strip, VDD_SW over the partition. pdngen drops a
+# strap that stands within about 2 um of one from another call, so the
+# regions keep 3 um between them.
+set strap_m9 {1.6 1.04}                ;# width spacing
+set m9_regions {{VDD 0.2 27.0} {VDD_SW 30.0 161.0} {VDD 164.2 170.0}}   ;# supply, from and to, from the core's west edge
 set bump_pitch 40.0
 set bump_phase {20.0 20.0}             ;# first site from the die's lower left corner
 set bump_pad 16.0
