@@ -8,6 +8,13 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
+# A level may replace the kit's layer RC for the global-route estimate with
+# values calibrated against its own extraction (groute_layer_rc).
+if {[info exists groute_layer_rc]} {
+  foreach {layer resistance capacitance} $groute_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
 
 # GLOBAL ROUTE
 # A congested route stops the stage with its database and congestion report

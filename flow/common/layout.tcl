@@ -100,8 +100,25 @@ proc register_sinks {net} {
 # gate with more registers than one leaf cluster is split into copies that
 # drive one cluster of neighbouring registers each, so that the gates sit at
 # leaf level and the enables keep nearly the whole period.
-proc split_clock_gates {cluster_size} {
+# A cluster wider than the diameter is halved along its longer side until it
+# fits, so that no gate copy drives registers spread over the block.
+proc split_by_diameter {cluster limit} {
+  set xs [lmap entry $cluster {lindex $entry 1}]
+  set ys [lmap entry $cluster {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $cluster] < 2 || $width + $height <= $limit} {
+    return [list $cluster]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $cluster]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_diameter [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_diameter [lrange $sorted $half end] $limit]]
+}
+
+proc split_clock_gates {cluster_size {diameter 0}} {
   set block [ord::get_db_block]
+  set limit [expr {$diameter * [$block getDbUnitsPerMicron]}]
   set gates 0
   set copies 0
   foreach inst [$block getInsts] {
@@ -115,10 +132,9 @@ proc split_clock_gates {cluster_size} {
         lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
       }
     }
-    if {[llength $sinks] <= $cluster_size} {
+    if {[llength $sinks] <= $cluster_size && $limit == 0} {
       continue
     }
-    incr gates
     set groups [expr {int(ceil(double([llength $sinks]) / $cluster_size))}]
     set columns [expr {int(ceil(sqrt($groups)))}]
     set by_x [lsort -integer -index 1 $sinks]
@@ -133,6 +149,22 @@ proc split_clock_gates {cluster_size} {
         set high [expr {($piece + 1) * [llength $by_y] / $pieces - 1}]
         lappend clusters [lrange $by_y $low $high]
       }
+    }
+    if {$limit > 0} {
+      set clusters [concat {*}[lmap cluster $clusters {split_by_diameter $cluster $limit}]]
+    }
+    if {[llength $clusters] < 2} {
+      continue
+    }
+    incr gates
+    if {$limit > 0} {
+      set x 0
+      set y 0
+      foreach entry [lindex $clusters 0] {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 2]
+      }
+      $inst setLocation [expr {$x / [llength [lindex $clusters 0]]}] [expr {$y / [llength [lindex $clusters 0]]}]
     }
 
     # The first cluster stays on the original gate.

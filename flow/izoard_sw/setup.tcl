@@ -20,7 +20,7 @@ set scan_chain_tails {*valid_q_reg *valid_reg *valid_q*_reg *.low_q*_reg *.high_
 set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # FLOORPLAN
-set die_area {0 0 140 318}
+set die_area {0 0 144 330}
 set core_margin 3.0                    ;# room for the island ring
 set macro_halo 2.0
 set bank_channel 10.0                  ;# pin channel shared by the two macros of a bank pair
@@ -55,7 +55,7 @@ set pin_groups {
 set power_net VDD_SW
 set ground_net VSS
 set rail_pitch 0.54
-set strap_m5 {0.12 0.072 5.4 0.3}     ;# width spacing pitch offset
+set strap_m5 {0.12 0.072 2.7 0.3}     ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.2 10.8 2.0}
 set ring {0.544 0.2 0.4}               ;# width spacing core offset, on M6 and M7
@@ -76,12 +76,24 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 30
 set clock_cluster_diameter 40          ;# um
+# A gate copy drives registers within this half perimeter. The punt FIFO's
+# stage registers follow the copy engines across the block, and one copy
+# spread over 40 x 92 um gave them 206 ps of clock slew (fourth pass).
+set clock_gate_diameter 100            ;# um
 # Long branches are buffered by the tree builder itself, which balances them;
 # buffers added after it on a long leaf wire left some registers 110 ps late.
 set clock_buffer_distance 60           ;# um
 # A leaf buffer farther than this from the middle of its registers is moved.
 set leaf_buffer_distance 25            ;# um
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+# The tree builder left the punt FIFO's write side at the north edge on a
+# leaf 200 um from its branch, 100 ps after the mean (fourth pass). Such a
+# leaf is driven from a nearer, earlier branch and delayed back to the mean.
+set late_leaf_reach 80                 ;# um from its branch
+set late_leaf_tolerance 25             ;# ps after the mean
+set late_leaf_rounds 8
+set late_leaf_window 60                ;# ps a new branch may lead, made up by delay buffers
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 # The banks' write data lost about 50 ps from the tree to the extracted route
 # in the first routed pass, so their clocks are delayed until it has 60 ps.
 # Their read data kept over 500 ps.
@@ -109,6 +121,19 @@ set groute_setup_margin 40             ;# ps
 # corner, worst 654 ps at the bank data registers behind the write port, so
 # slew and load are repaired 20% and 10% under their limits here.
 set groute_design_margins {20 10}     ;# percent: slew, load
+# Layer resistance (kohm/um) and capacitance (pF/um) for the global-route
+# estimate, fitted so that its path delays match the fourth pass's sign-off
+# extraction (scripts/rc_calibration.tcl on the routed partition of commit
+# a4921d1): the mean loss of the worst paths fell from 55 to 22 ps, the
+# largest from 119 to 75 ps. The kit's values stay in use before and after.
+set groute_layer_rc {
+  M2 5.08210E-02 1.69954E-01
+  M3 3.32876E-02 1.79064E-01
+  M4 2.74538E-02 1.96041E-01
+  M5 2.28192E-02 1.74073E-01
+  M6 1.42710E-02 1.76482E-01
+  M7 1.92206E-02 1.92271E-01
+}
 set antenna_rounds 3
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
