@@ -25,7 +25,7 @@ SDC_$(PARTITION) ?= $(FLOW)/$(PARTITION)/place.sdc
 SDC_$(TOP) ?= $(FLOW)/$(TOP)/place.sdc
 ABSTRACT_SDC := $(FLOW)/$(PARTITION)/abstract.sdc
 
-.PHONY: all synth place stitch cts groute route eco final partition-views views abstract bumps ci-flow check-floorplan check-floorplan-case ci clean-flow FORCE
+.PHONY: all synth place stitch cts groute route eco final partition-views views abstract bumps grid-estimate ci-flow check-floorplan check-floorplan-case ci clean-flow FORCE
 .PHONY: signoff-bench signoff-coverage signoff-early model model-test
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -98,6 +98,15 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 GDS_ALLOW_EMPTY := fake.*
 LEF_EXTRA_$(TOP) := $(PARTITION_LEF)
 GDS_EXTRA_$(TOP) := $(BUILD)/$(PARTITION)/final.gds
+PICTURE_INPUTS_$(TOP) := $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final_outlines.txt
+PICTURE_OPTIONS_$(TOP) := -rd partition_def=$(BUILD)/$(PARTITION)/final.def \
+  -rd partition_boxes=$(BUILD)/$(PARTITION)/final_outlines.txt
+
+# The partition takes a second ECO pass on the first one's own extraction:
+# in the fourth pass the first left 5 setup, 7 hold and 5 slew misses,
+# mostly beside the cells that it had added.
+ECO_LAST_$(PARTITION) := eco2
+ECO_LAST_$(TOP) := eco
 
 define level_rules
 $(BUILD)/$(1)/stamps/synth: $(call cell_libs,slow,LVT) $(VIEWS) $(SYNTH_EXTRA_$(1)) FORCE
@@ -192,12 +201,20 @@ $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco
 	$(call RUN_STAGE,$(1),eco,$(FLOW)/common/eco.tcl,,$(LAYOUT_THREADS))
 
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/eco.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/eco.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
+	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) \
+	  $(FLOW)/$(1)/setup.tcl\#PLACEMENT "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" \
+	  $(FLOW)/$(1)/setup.tcl\#ECO $(LAYOUT_VIEWS_$(1)) ECO_SOURCE=eco
+
+$(BUILD)/$(1)/eco2.odb: $(BUILD)/$(1)/stamps/eco2
+	$(call RUN_STAGE,$(1),eco2,$(FLOW)/common/eco.tcl,ECO_SOURCE=eco ECO_STAGE=eco2,$(LAYOUT_THREADS))
+
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/$(ECO_LAST_$(1)).odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/final.tcl $(LAYOUT_TCL) \
-	  "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING $(LAYOUT_VIEWS_$(1))
+	  "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING $(LAYOUT_VIEWS_$(1)) ECO_SOURCE=$(ECO_LAST_$(1))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/final
-	$(call RUN_STAGE,$(1),final,$(FLOW)/common/final.tcl,,$(LAYOUT_THREADS))
+	$(call RUN_STAGE,$(1),final,$(FLOW)/common/final.tcl,ECO_SOURCE=$(ECO_LAST_$(1)),$(LAYOUT_THREADS))
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_outlines.txt: $(BUILD)/$(1)/final.odb
 	@test -s $$@
@@ -214,8 +231,17 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(GDS_EXTRA_$(1))
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; false; }
 	! grep -q "ERROR\|WARN.*[Vv]ia" $(BUILD)/$(1)/logs/gds.log
 
-$(BUILD)/$(1)/reports/layout.png: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_outlines.txt scripts/layout_image.py
-	klayout -zz -rd gds=$$< -rd boxes=$(BUILD)/$(1)/final_outlines.txt -rd png=$$@ -r scripts/layout_image.py
+# Labels need a Qt platform, which klayout -zz lacks.
+$(BUILD)/$(1)/reports/layout.png: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final_outlines.txt \
+  $(PICTURE_INPUTS_$(1)) scripts/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd gds=$$< -rd def_file=$(BUILD)/$(1)/final.def \
+	  -rd boxes=$(BUILD)/$(1)/final_outlines.txt $(PICTURE_OPTIONS_$(1)) -rd run=$$$$(git rev-parse --short HEAD) \
+	  -rd png=$$@ -r scripts/layout_image.py
+
+$(BUILD)/$(1)/reports/routing.png: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_outlines.txt $(PICTURE_INPUTS_$(1)) \
+  scripts/routing_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd gds=$$< -rd boxes=$(BUILD)/$(1)/final_outlines.txt \
+	  $(PICTURE_OPTIONS_$(1)) -rd run=$$$$(git rev-parse --short HEAD) -rd png=$$@ -r scripts/routing_image.py
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -263,6 +289,19 @@ bumps: $(BUILD)/$(TOP)/grid.odb
 	$(call RUN_STAGE,$(TOP),bump_map,scripts/bump_map.tcl)
 	tail -n 1 $(BUILD)/$(TOP)/logs/bump_map.log
 
+# GRID ESTIMATE
+# The static drop of the partition's supply at the top, from the placed
+# database and the committed bump sources, to compare grid options before
+# routing. The hardened partition draws its whole power from one instance;
+# 79.0 mW is its fourth-pass sign-off power. An estimate: sign-off's ir check
+# is the judge.
+GRID_ESTIMATE_NET ?= VDD_SW
+GRID_ESTIMATE_POWER ?= u_sw=79.0
+grid-estimate: $(BUILD)/$(TOP)/place.odb
+	$(call RUN_STAGE,$(TOP),grid_estimate,scripts/grid_estimate.tcl,ODB=$< SOURCES=$(FLOW)/$(TOP)/bumps.toml \
+	  NET=$(GRID_ESTIMATE_NET) POWER='$(GRID_ESTIMATE_POWER)' REPORT=$(BUILD)/$(TOP)/reports/grid_estimate_$(GRID_ESTIMATE_NET).csv)
+	tail -n 3 $(BUILD)/$(TOP)/logs/grid_estimate.log
+
 # TARGETS
 synth: $(LEVELS:%=$(BUILD)/%/synth.v)
 
@@ -276,9 +315,10 @@ groute: $(LEVELS:%=$(BUILD)/%/groute.odb)
 
 route: $(LEVELS:%=$(BUILD)/%/route.odb)
 
-eco: $(LEVELS:%=$(BUILD)/%/eco.odb)
+eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(ECO_LAST_$(level)).odb)
 
-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/reports/layout.png) \
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/reports/layout.png \
+  $(BUILD)/$(level)/reports/routing.png) \
   $(PARTITION_VIEW_DIR)/$(PARTITION).lef $(PARTITION_TIMING_VIEWS)
 
 ci-flow: $(BUILD)/$(PARTITION)/global.odb
@@ -443,6 +483,10 @@ checks-case: $(CELL_LIBS) $(VIEWS)
 	  PARASITICS=$(CASE_DIR)/top_spef_only $(FLAT_TIMING) > $(CASE_DIR)/flat_spef.log 2>&1
 	grep -E "^FAIL|drivers" $(CASE_DIR)/flat_spef.log
 	grep -q "^FAIL flat-timing func: [0-9]* drivers have no parasitics" $(CASE_DIR)/flat_spef.log
+	! MODE=func SDC=tests/cases/flat_arrival_skew.sdc TOP_NETLIST=$(FINAL_NETLIST_$(TOP)) \
+	  PARTITION_NETLIST=$(FINAL_NETLIST_$(PARTITION)) $(FLAT_TIMING) > $(CASE_DIR)/flat_arrival.log 2>&1
+	grep -E "^FAIL|^arrival clk" $(CASE_DIR)/flat_arrival.log
+	grep -q "^FAIL flat-timing func: clk SS: the mean register arrival of $(PARTITION) is" $(CASE_DIR)/flat_arrival.log
 	! LEVEL=$(PARTITION) ODB=$(FINAL_ODB_$(PARTITION)) FIGURES_DIR=$(CASE_DIR)/utilization \
 	  CHECK_CASE=tests/cases/vt_all_slvt.tcl $(UTILIZATION) > $(CASE_DIR)/utilization.log 2>&1
 	grep -E "^(utilization|slvt|PASS|FAIL)" $(CASE_DIR)/utilization.log
@@ -451,31 +495,44 @@ checks-case: $(CELL_LIBS) $(VIEWS)
 # HAND-OFF VIEWS
 # The top's views for chip integration, written from its final database. Each Liberty view is timed in a session
 # with one corner loaded, under the layout's constraints, in which scan_en is free, so that it holds the arcs of
-# both the functional and the shift paths. Each mode's SDC is written as read at the slow corner, with the port
-# budgets fixed to the reference pins chosen there. The SPEF files are the sign-off run's own extraction of each
-# level, so a sign-off run must come first.
+# both the functional and the shift paths, and its supply pins are then rewritten as power and ground pins. Each
+# mode's SDC is written from its sources with all three corners loaded, with every object named, each budget's
+# reference register resolved and every reason kept, beside the arrival of each clock at each corner. The SPEF
+# files are the sign-off run's own extraction of each level, so a sign-off run must come first.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/$(TOP)/handoff
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
 HANDOFF_TCL := $(FLOW)/common/handoff.tcl
 HANDOFF_SPEF := $(foreach level,$(LEVELS),$(CORNERS:%=$(HANDOFF_DIR)/$(level)_%.spef))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
-  $(LEVELS:%=$(HANDOFF_DIR)/%.v) $(HANDOFF_SPEF) $(TIMING_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc) $(HANDOFF_DIR)/$(TOP).upf
+HANDOFF_LIBS := $(CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+HANDOFF_SDCS := $(TIMING_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
+HANDOFF_CLOCKS := $(TIMING_MODES:%=$(HANDOFF_DIR)/$(TOP)_%_clocks.csv)
+HANDOFF_VIEWS := $(LEVELS:%=$(HANDOFF_DIR)/%.gds) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
+  $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_CLOCKS) $(HANDOFF_DIR)/$(TOP).upf $(HANDOFF_DIR)/$(TOP)_bumps.csv
+HANDOFF_RUN = commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow scripts || echo ' with changes'), \
+  $(BUILD)/$(TOP)/final.odb $$(sha256sum $(BUILD)/$(TOP)/final.odb | cut -c1-12), \
+  $(BUILD)/$(PARTITION)/final.odb $$(sha256sum $(BUILD)/$(PARTITION)/final.odb | cut -c1-12)
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-readback handoff-case signoff
 
 $(BUILD)/$(TOP)/stamps/handoff: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(CELL_LIBS) $(VIEWS) $(PARTITION_TIMING_VIEWS) FORCE
-	@$(STAMP) $@ $< $(wildcard $(FLOW)/$(TOP)/*.sdc) $(HANDOFF_TCL) $(LAYOUT_TCL) $(VIEWS) $(PARTITION_TIMING_VIEWS)
+	@$(STAMP) $@ $< $(wildcard $(FLOW)/$(TOP)/*.sdc) $(HANDOFF_TCL) scripts/handoff_sdc.tcl $(LAYOUT_TCL) $(VIEWS) \
+	  $(PARTITION_TIMING_VIEWS)
 
 $(HANDOFF_DIR)/$(TOP).lef: $(BUILD)/$(TOP)/stamps/handoff
 	$(call RUN_STAGE,$(TOP),handoff_lef,$(HANDOFF_TCL),CORNER=none HANDOFF_DIR=$(HANDOFF_DIR))
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD)/$(TOP)/stamps/handoff
-	$(call RUN_STAGE,$(TOP),handoff_$*,$(HANDOFF_TCL),CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR))
+$(HANDOFF_WORK)/$(TOP)_%.lib: $(BUILD)/$(TOP)/stamps/handoff
+	$(call RUN_STAGE,$(TOP),handoff_$*,$(HANDOFF_TCL),CORNER=$* HANDOFF_DIR=$(HANDOFF_WORK))
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(BUILD)/$(TOP)/stamps/handoff
-	$(call RUN_STAGE,$(TOP),handoff_$*,$(HANDOFF_TCL),CORNER=slow MODE=$* SDC_FILE=$(FLOW)/$(TOP)/$*.sdc \
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_%.lib scripts/handoff_liberty.py
+	$(PYTHON) scripts/handoff_liberty.py $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP)_%_clocks.csv: $(BUILD)/$(TOP)/stamps/handoff
+	$(call RUN_STAGE,$(TOP),handoff_$*,$(HANDOFF_TCL),CORNER="$(CORNERS)" MODE=$* SDC_FILE=$(FLOW)/$(TOP)/$*.sdc \
 	  HANDOFF_DIR=$(HANDOFF_DIR))
 
-$(HANDOFF_DIR)/$(TOP).gds: $(BUILD)/$(TOP)/final.gds
+$(HANDOFF_DIR)/%.gds: $(BUILD)/%/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -483,9 +540,18 @@ $(HANDOFF_DIR)/%.v: $(BUILD)/%/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).upf: doc/power_intent.upf
+$(HANDOFF_DIR)/$(TOP)_bumps.csv: $(FLOW)/$(TOP)/bumps.csv
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The power intent is checked against the final netlists and the LEF, and the hand-off copy names the clamp
+# cells that the netlist holds.
+$(HANDOFF_DIR)/$(TOP).upf: doc/power_intent.upf $(FINAL_NETLIST_$(TOP)) $(FINAL_NETLIST_$(PARTITION)) \
+  $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_upf.py
+	@mkdir -p $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/handoff_upf.py --intent $< --top-netlist $(FINAL_NETLIST_$(TOP)) \
+	  --partition-netlist $(FINAL_NETLIST_$(PARTITION)) --lef $(HANDOFF_DIR)/$(TOP).lef --output $@ \
+	  --report $(HANDOFF_REPORTS)/upf.txt
 
 define handoff_spef
 $(HANDOFF_DIR)/$(1)_$(2).spef: $(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(2)).spef
@@ -495,7 +561,52 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
-handoff: $(HANDOFF_VIEWS)
+# READ-BACK
+# The views are read as the chip would read them: the LEF and one corner's Liberty in a netlist of the block alone,
+# timed under each mode's SDC. Flat timing of both final netlists with the merged extraction, under the same SDC,
+# is the reference, and the report gives the difference at the worst port of each interface.
+READBACK = env LIB_DIR=$(LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) \
+  $(OPENROAD) 4 scripts/handoff_readback.tcl
+HANDOFF_ABSTRACT := $(foreach mode,$(TIMING_MODES),$(CORNERS:%=$(HANDOFF_WORK)/abstract_$(mode)_%.csv))
+HANDOFF_FLAT := $(TIMING_MODES:%=$(HANDOFF_WORK)/flat_%.csv)
+
+$(HANDOFF_WORK)/abstract_%.csv: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_CLOCKS) $(CELL_LIBS) \
+  scripts/handoff_readback.tcl scripts/handoff_ports.tcl
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ $(READBACK) \
+	  > $(HANDOFF_WORK)/abstract_$*.log 2>&1 || { grep -v "^\[INFO\|^  " $(HANDOFF_WORK)/abstract_$*.log | tail -n 20; false; }
+	tail -n 1 $(HANDOFF_WORK)/abstract_$*.log
+
+$(HANDOFF_WORK)/flat_%.csv: $(HANDOFF_DIR)/$(TOP)_%.sdc $(CELL_LIBS) $(VIEWS) $(foreach corner,$(CORNERS),$(FLAT_SPEF_DIR)/$(CORNER_$(corner)).spef) \
+  scripts/handoff_flat.tcl scripts/handoff_ports.tcl
+	@mkdir -p $(@D)
+	MODE=$* SDC=$< TOP_NETLIST=$(FINAL_NETLIST_$(TOP)) PARTITION_NETLIST=$(FINAL_NETLIST_$(PARTITION)) \
+	  PARASITICS=$(FLAT_SPEF_DIR) LIB_DIR=$(LIB_DIR) VIEW_DIR=$(VIEW_DIR) REPORT=$@ \
+	  timeout 3600 sta -no_init -no_splash -exit scripts/handoff_flat.tcl > $(HANDOFF_WORK)/flat_$*.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_WORK)/flat_$*.log; false; }
+	tail -n 1 $(HANDOFF_WORK)/flat_$*.log
+
+$(HANDOFF_REPORTS)/readback.txt: $(HANDOFF_ABSTRACT) $(HANDOFF_FLAT) scripts/handoff_compare.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_compare.py --abstract $(HANDOFF_ABSTRACT) --flat $(HANDOFF_FLAT) \
+	  --csv $(HANDOFF_REPORTS)/readback.csv --report $@ --run "$(HANDOFF_RUN)"
+
+$(HANDOFF_REPORTS)/pins.txt: $(HANDOFF_DIR)/$(TOP).lef $(FLOW)/$(TOP)/bumps.csv scripts/handoff_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_pins.py --lef $< --bumps $(FLOW)/$(TOP)/bumps.csv --csv $(HANDOFF_REPORTS)/pins.csv \
+	  --report $@
+
+handoff-readback: $(HANDOFF_REPORTS)/readback.txt $(HANDOFF_REPORTS)/pins.txt
+
+handoff: $(HANDOFF_VIEWS) handoff-readback
+
+# The truncated Liberty must stop the read-back, and a pass here is the error.
+handoff-case: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_func_clocks.csv $(CELL_LIBS)
+	@mkdir -p $(HANDOFF_WORK)/case
+	! env MODE=func CORNER=slow HANDOFF_LIB=tests/cases/handoff_truncated.lib REPORT=$(HANDOFF_WORK)/case/abstract.csv \
+	  $(subst WORK_DIR=$(HANDOFF_WORK),WORK_DIR=$(HANDOFF_WORK)/case,$(READBACK)) > $(HANDOFF_WORK)/case/readback.log 2>&1
+	grep "^FAIL" $(HANDOFF_WORK)/case/readback.log
+	grep -q "^FAIL handoff-readback: block Liberty can't be read" $(HANDOFF_WORK)/case/readback.log
 
 # SIGN-OFF
 # Both levels are built to GDS, then signed off, the partition first, since the top's run needs its verdict.

@@ -5,23 +5,171 @@ The engine is delivered to the chip top as one hardened block,
 ``izoard_mre``, which contains the switched partition ``izoard_sw``
 (instance ``u_sw``) and its 14 memory macros. The chip carries four
 engines, one for each pair of ingress pipelines, and every copy is the
-same block. The block is 167 x 334 um, twice as tall as wide. The outline
-is not yet locked. It is fixed at RTL freeze, which has not been declared,
-after the clock tree and hold repair. Tap lanes face west towards the
-ingress pipelines, mirror channels east towards the egress pipelines, the
-punt channel north, and power, clock, reset and scan pins south.
+same block. Tap lanes face west towards the ingress pipelines, mirror
+channels east towards the egress pipelines, the punt channel north, and
+clock, reset, power-sequencer and scan pins south.
 
 Ports, registers and cycle timing are given in the interface
 specification. Port budgets, the floorplan and the bump map are derived in
-the specification. These notes say what the chip top must provide and
-what it receives.
+the specification. These notes say what the chip top must provide, what it
+receives, and how the views were checked.
+
+Every figure below names the run that made it. The figures marked
+"pass 4" come from the fourth layout pass (top ``final.odb`` af7af832,
+partition ``final.odb`` f1b9d18e, sign-off reports of that pass) and will
+be replaced by the figures of the final run. Where a generated report
+holds a figure, the report is named, and the report of the final run is
+the reference.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff`` from the final
+databases of both levels, after a sign-off run has left its extractions in
+``build/signoff``. No view is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - content
+   * - ``izoard_mre.gds``
+     - the layout of the block with the partition merged in. The kit's
+       memory macros have no layout, so they appear as empty cells of the
+       macros' names, to be replaced at the chip top.
+   * - ``izoard_sw.gds``
+     - the partition alone
+   * - ``izoard_mre.v``, ``izoard_sw.v``
+     - the final Verilog netlists of both levels (``u_sw`` is an instance
+       of ``izoard_sw``)
+   * - ``izoard_mre.lef``
+     - the block's abstract: size, signal pins, obstructions on every
+       layer from M1 to M9, and VDD, VDD_SW and VSS pins on the M9 straps
+   * - ``izoard_mre_bumps.csv``
+     - the bump sites and their nets
+   * - ``izoard_mre_{slow,typical,fast}.lib``
+     - the timing model at SS, TT and FF, each written in a session with
+       only that corner loaded, with VDD, VDD_SW and VSS as power and
+       ground pins
+   * - ``izoard_mre_{func,iso,shift}.sdc``
+     - the constraints of each mode as plain SDC that sources no other
+       file, with the reason of every exception as a comment above it
+   * - ``izoard_mre_{func,iso,shift}_clocks.csv``
+     - each clock's register arrival at each corner, and the arrival of
+       the reference register of the port budgets
+   * - ``izoard_mre.upf``
+     - the power intent, generated from the project's power intent and
+       checked against the final netlists and the LEF (see Power intent)
+   * - ``izoard_mre_*.spef``, ``izoard_sw_*.spef``
+     - the sign-off extraction of each level at each corner. The kit has
+       one RC set, so the three files of a level are the same.
+   * - ``reports/``
+     - the pin map, the power-intent check and the read-back report
+
+The Liberty views time the top level only, with the partition as its own
+timing view. For hold across the partition boundary, and for any flat
+timing at the chip top, both netlists and both SPEF files must be read
+together, and the two SPEF files must be merged into one per corner,
+since a second ``read_spef`` in OpenSTA replaces the first.
+
+Figures that rest on the typical-only memory views are estimates. The
+session, buffer and FIFO macros have no slow or fast view, so every corner
+uses the typical one with a 10% derate.
+
+Pin map
+-------
+
+Signal pins are on M4 (west and east edges) and M5 (north and south
+edges), 0.084 um deep from the edge. The table is ``reports/pins.txt`` of
+pass 4 (outline 167 x 334 um). Positions are the pin centres along the
+edge, from the south-west corner. Pins of an interface are placed by the
+pin placer inside their group's span, so their order inside the span is
+not the bit order, and the chip top must connect by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 12 38
+
+   * - interface
+     - pins
+     - side
+     - layer
+     - pitch
+     - span along the edge (pass 4)
+   * - tap lane 0
+     - 325
+     - west
+     - M4
+     - 0.096 um
+     - y 167.1 to 198.2 um
+   * - tap lane 1
+     - 325
+     - west
+     - M4
+     - 0.096 um
+     - y 135.9 to 167.0 um
+   * - mirror channel 0
+     - 260
+     - east
+     - M4
+     - 0.096 um
+     - y 223.8 to 248.7 um
+   * - mirror channel 1
+     - 260
+     - east
+     - M4
+     - 0.096 um
+     - y 148.6 to 175.0 um
+   * - mirror channel 2
+     - 260
+     - east
+     - M4
+     - 0.096 um
+     - y 85.3 to 110.1 um
+   * - punt channel
+     - 260
+     - north
+     - M5
+     - 0.096 um
+     - x 68.9 to 93.8 um
+   * - ``host_clk``, ``host_rst_n``
+     - 2
+     - north
+     - M5
+     - 0.096 um
+     - x 100.2 to 100.3 um
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     -
+     - x 9.0 um
+   * - ``rst_n``
+     - 1
+     - south
+     - M5
+     -
+     - x 83.4 um
+   * - ``pwr_iso_en``, ``pwr_sw_rst_n``
+     - 2
+     - south
+     - M5
+     - 0.576 um
+     - x 84.1 to 84.7 um
+   * - scan (``scan_in``, ``scan_out``, ``scan_en``)
+     - 45
+     - south
+     - M5
+     - 0.096 um
+     - x 2.0 to 84.8 um
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 48
+   :widths: 16 22 14 48
 
    * - clock
      - period
@@ -42,38 +190,119 @@ uncertainty of 28 ps and a hold uncertainty of 8 ps on both clocks, and
 the chip top must not time the block's ports with less. In scan shift both
 clocks run at 4.0 ns (250 MHz).
 
-Port budgets count from the mean clock arrival at the block's registers.
-The chip top's tree must therefore reach ``clk`` and ``host_clk`` early by
-the insertion delay that the block's Liberty gives at each corner.
+Insertion delay
+~~~~~~~~~~~~~~~
 
-Resets and the power sequence
------------------------------
+Port budgets count from the mean clock arrival at the block's registers,
+so the chip top's tree must reach ``clk`` and ``host_clk`` early by the
+mean insertion delay below at each corner. The table is
+``izoard_mre_func_clocks.csv`` of pass 4, the register arrivals of the top
+level with the partition timed by its views. The sign-off run of pass 4
+measured the same means (429.1, 335.8 and 282.5 ps for ``clk``).
 
-``rst_n`` and ``host_rst_n`` are active low and asserted asynchronously.
-The engine synchronizes their release, so the chip top may release them
-at any time. ``pwr_iso_en`` and ``pwr_sw_rst_n`` come from the chip's
-power sequencer and must be launched from registers on ``clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
 
-What each reset does alone, and the full sequence, are given in the
-interface specification (section "Resets, isolation and power sequence").
-For the chip top the sequence is:
+   * - clock
+     - corner
+     - mean
+     - earliest
+     - latest
+     - registers
+   * - ``clk``
+     - SS
+     - 429.1 ps
+     - 415.1 ps
+     - 453.3 ps
+     - 3,254
+   * - ``clk``
+     - TT
+     - 335.8 ps
+     - 320.8 ps
+     - 359.2 ps
+     - 3,254
+   * - ``clk``
+     - FF
+     - 282.5 ps
+     - 266.3 ps
+     - 306.0 ps
+     - 3,254
+   * - ``host_clk``
+     - SS
+     - 194.8 ps
+     - 194.8 ps
+     - 194.8 ps
+     - 2
+   * - ``host_clk``
+     - TT
+     - 144.1 ps
+     - 144.1 ps
+     - 144.1 ps
+     - 2
+   * - ``host_clk``
+     - FF
+     - 114.4 ps
+     - 114.4 ps
+     - 114.4 ps
+     - 2
 
-1. Software disables every session and reads the status register until
-   the idle bit is 1.
-2. The sequencer sets ``pwr_iso_en``.
-3. The sequencer lowers ``pwr_sw_rst_n``.
-4. The board regulator turns VDD_SW off.
+Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+the Liberty views do not give this insertion delay. ``write_timing_model``
+measures them to the block's macro and partition clock pins, which the
+top's tree reaches first, and gives 23.5 to 26.1 ps at SS, 19.5 to
+20.7 ps at TT and 17.2 to 17.8 ps at FF for ``clk`` (pass 4). A chip
+clock tree that balances on these arcs must be given the means above
+instead.
 
-Power-up is the reverse. The regulator turns VDD_SW on, and the rail must be
-within its operating range before the sequencer raises ``pwr_sw_rst_n`` and
-then lowers ``pwr_iso_en``. Heads are admitted again once the switched
-domain is ready, as the interface specification gives.
+Port budgets
+~~~~~~~~~~~~
 
-While the switched domain is off or isolated, decisions on the tap lanes
-continue, and every output of the switched domain is held low. A mirror or
-punt packet that is cut by isolation or a reset ends without ``eop``, and
-its receiver must discard it. In scan shift ``pwr_iso_en`` must be held at
-0.
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers, and the same in every mode. The SDC of
+each mode names the register nearest that mean as the reference pin of
+its port delays. A tool that reads the block's netlist uses it as written.
+A tool that reads the Liberty view instead has no such pin, and must add
+the reference register's arrival at the corner (the rows with a pin in
+``izoard_mre_<mode>_clocks.csv``) to the input delays and subtract it from
+the output delays. The read-back below does exactly that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - ports
+     - clock
+     - outside (max / min)
+     - reference (pass 4)
+   * - tap lanes in and decisions out
+     - ``clk``
+     - 613 / 0 ps
+     - ``u_lane1.stage3_data_q[31]_reg/CLK``
+   * - mirror channels in and out
+     - ``clk``
+     - 424 / 0 ps
+     - the same
+   * - ``pwr_iso_en``, ``pwr_sw_rst_n``
+     - ``clk``
+     - 470 / 0 ps
+     - the same
+   * - punt channel in and out
+     - ``host_clk``
+     - 500 / 0 ps
+     - ``u_iso_ctrl.u_host_open_sync.stage1_reg/CLK``
+   * - scan chains 0 to 20, ``scan_en``
+     - ``clk``
+     - 235.75 / 0 ps
+     - as ``clk``
+   * - scan chain 21
+     - ``host_clk``
+     - 312.5 / 0 ps
+     - as ``host_clk``
+   * - ``rst_n``, ``host_rst_n``
+     - none
+     - 943 ps maximum delay, no hold check
+     -
 
 Drivers and loads at the ports
 ------------------------------
@@ -98,85 +327,224 @@ are built with them.
      - one cell input of about 0.5 fF in the neighbouring block plus about
        25 um of routing at about 0.17 fF/um
 
-Clock ports are the exception. The views are written with no driving cell
-on ``clk`` and ``host_clk``, because the chip top's clock tree drives them
-and its own timing accounts for that stage. If the chip top drives a port
-from a weaker cell, or loads an output with more, the port budgets no
-longer hold and the views must be rebuilt with the real figures.
+Clock ports are the exception. The Liberty views are written with no
+driving cell on any input, because the chip top's own timing accounts for
+the stage that drives each port. If the chip top drives a port from a
+weaker cell, or loads an output with more, the port budgets no longer hold
+and the views must be rebuilt with the real figures.
 
-Hand-off views
---------------
+Resets and the power sequence
+-----------------------------
 
-Every view will be built by make from the routed block and is not kept in
-the repository. Neither level has been routed yet, so no view has been
-built.
+``rst_n`` and ``host_rst_n`` are active low and asserted asynchronously.
+The engine synchronizes their release, so the chip top may release them
+at any time. ``pwr_iso_en`` and ``pwr_sw_rst_n`` come from the chip's
+power sequencer and must be launched from registers on ``clk``, within
+the 470 ps budget above.
+
+What each reset does alone is given in the interface specification
+(section "Resets, isolation and power sequence"). For the chip top the
+power-down sequence is:
+
+1. Software disables every session and reads the status register (0x10E)
+   until the idle bit is 1.
+2. The sequencer sets ``pwr_iso_en``. The mirror outputs are held low from
+   the next ``clk`` cycle, the punt outputs from the second ``host_clk``
+   edge after that, and the switched domain enters reset.
+3. The sequencer lowers ``pwr_sw_rst_n``.
+4. The board regulator turns VDD_SW off.
+
+Power-up is the reverse. The regulator turns VDD_SW on, and the rail must
+be within its operating range before the sequencer raises
+``pwr_sw_rst_n`` and then lowers ``pwr_iso_en``. The switched domain
+leaves reset 8 ``clk`` cycles after the last of ``rst_n``,
+``pwr_sw_rst_n`` and ``pwr_iso_en`` releases it, and the first head is
+forwarded at most 16 cycles after that release.
+
+While the switched domain is off or isolated, decisions on the tap lanes
+continue, and every output of the switched domain is held low. A mirror or
+punt packet that is cut by isolation or a reset ends without ``eop``, and
+its receiver must discard it. In scan shift ``pwr_iso_en`` must be held at
+0.
+
+Scan
+----
+
+The block has 22 chains, each inside one level and one clock. Every
+chain starts at ``scan_in[n]`` and ends at ``scan_out[n]``, shifts on the
+rising edge, and ``scan_en`` high selects shift. The isolation-enable
+registers and the synchronizers are not scanned. The lengths are those of
+``scan_chains.txt`` of both levels in pass 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 20 20 20 40
 
-   * - view
-     - content
-   * - GDS
-     - the layout of ``izoard_mre`` with the partition merged in. The
-       kit's memory macros have no layout, so they appear as empty cells
-       of the macros' names, to be replaced at the chip top.
-   * - LEF
-     - the block's abstract with its size, signal pins, obstructions on M1
-       to M9, and VDD, VDD_SW and VSS pins on M9 under the bump sites
-   * - Liberty
-     - one file per corner (SS, TT, FF), each written in a session with
-       only that corner loaded. Figures that rest on the typical-only
-       memory views are estimates.
-   * - netlist
-     - the final Verilog netlists of ``izoard_mre`` and ``izoard_sw``
-   * - SPEF
-     - the extracted parasitics of each level, from the kit's single RC
-       set
-   * - SDC
-     - one file for each mode (``func``, ``iso``, ``shift``), with the
-       clocks, port budgets, drivers and loads above
-   * - UPF
-     - the two power domains, their supplies and power states, and the
-       isolation strategy on the partition's outputs
-
-The Liberty views time the top level only, and leave out paths inside the
-partition. For hold across the partition boundary, and for any flat timing
-at the chip top, both netlists and both SPEF files must be read together.
+   * - chains
+     - level
+     - clock
+     - length (pass 4)
+   * - 0 to 3
+     - top
+     - ``clk``
+     - 809 each
+   * - 4 to 20
+     - partition
+     - ``clk``
+     - 1,407 to 1,409
+   * - 21
+     - partition
+     - ``host_clk``
+     - 538
 
 Power
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 12 18 20 50
 
    * - supply
      - state
+     - current at the workload (pass 4, TT, 0.7 V)
      - use
    * - VDD
      - always on
+     - about 20 mA (13.9 mW)
      - the top level, with the tap lanes, samplers, session macros,
        configuration, isolation control and clamps
    * - VDD_SW
      - switched by the board regulator
+     - about 113 mA (79.0 mW)
      - the partition, at the same voltage as VDD
    * - VSS
      - always on
+     - about 132 mA
      - shared by both and joined in metal inside the block
 
-Both rails are at the same voltage, so there are no level shifters. The
-chip top must connect a bump of the right net at every site of the bump
-map in the specification (section "Power grid"). The sites lie on a 40 um
-grid over the whole outline, with VDD_SW only over the partition and VDD
-in the west-most and east-most columns.
+The currents are the sign-off power of the workload run (``+test=workload``,
+mode ``func``, TT) divided by 0.7 V. VDD_SW is the partition's own run
+(79.02 mW). VDD is the top's run (92.6 mW) less the partition's
+78.7 mW drawn at its pins, and rests on the typical-only session macros,
+so it is an estimate. Both rails are at the same voltage, so there are no
+level shifters.
 
-The block must meet 3% static IR drop on each rail at 1.25 times the
-full-buffer workload, counted from the bump sites. Within the block this
-is shared as 2.0% for the top level and 0.4% for the partition at the
-workload. The drop of the package and the chip's bump layer is outside
-this budget and is the chip top's own. The IR analysis has not yet been
-run.
+The power of the always-on domain in ``iso`` mode, with VDD_SW off, has
+not been analysed, since no run gives the activity of that mode. It is at
+most the 13.9 mW above, which includes the clamps and the tap lanes at the
+workload, and lower by the activity of the clamped channels.
+
+Bumps and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip top must connect a bump of the right net at every site of
+``izoard_mre_bumps.csv``. The sites lie on a 40 um grid from (20, 20) um,
+VSS and a supply alternating in each column: 16 VSS, 8 VDD in the west-most
+and east-most supply columns (x = 20 and 140 um), and 8 VDD_SW in the
+columns over the partition (x = 60 and 100 um). Each site lies on an M9
+supply pin of its net in the LEF, with the 16 um pad fully on the strap,
+as ``reports/pins.txt`` checks.
+
+The specification allows 3% static drop on each rail at 1.25 times the
+full-buffer workload, counted from the bump sites. Static drop is linear
+in current, so 3% at 1.25 times the current is 3 / 1.25 = 2.4% at the
+workload, which is the run that sign-off analyses. The drops of the two
+levels add, so the 2.4% is shared:
+
+- the top holds 2.0% on VDD, VDD_SW and VSS, from the bump sites through
+  the M8/M9 mesh to its cells and to the partition's pins (14 mV at TT)
+- the partition holds 0.4% from its pins through its own ring and straps
+  to its cells (2.8 mV at TT)
+
+The drop of the package and the chip's bump layer is outside this budget
+and is the chip top's own.
+
+Power intent
+------------
+
+The project's power intent describes the two domains, the supply ports and
+nets, the switched rail's states (ON and OFF against VDD always ON) and the
+isolation strategy on the partition's outputs. Its supply ports match the
+LEF, and ``u_sw`` is the partition's instance in the netlist. It does not
+match the netlist in its clamp cells: synthesis mapped the clamps to
+NOR2x1 cells with an inverted data input (1,037), AND2x2 (17) and AND3x1
+(1), where the intent names AND2x2, AND2x4 and AND2x6 (pass 4). The
+clamps are enabled by the registered copies of ``pwr_iso_en`` through
+buffer trees, which the intent states, and ``pwr_iso_en`` stays the
+strategy's logical signal. The hand-off UPF is therefore generated by
+``scripts/handoff_upf.py``, which checks the netlists and the LEF and
+writes the intent with the clamp cells found, and ``reports/upf.txt``
+lists the differences.
+
+Read-back
+---------
+
+``make handoff`` reads the views back as the chip top would: the hand-off
+LEF and one corner's Liberty are read into OpenROAD, the block is placed
+alone in a netlist whose ports carry its pins' names, and the ports are
+timed under each mode's SDC at SS, TT and FF. The LEF and the Liberty must
+agree on every signal and supply pin, and a view that can't be read stops
+the step. The reference is flat timing of both final netlists with the
+merged sign-off extraction under the same SDC. ``reports/readback.txt``
+gives the difference at the worst port of each interface, and
+``reports/readback.csv`` every mode and corner. ``make handoff-case``
+shows the read-back failing on a truncated Liberty view
+(``tests/cases/handoff_truncated.lib``).
+
+In pass 4 (``func`` only, ``readback.txt`` of that pass) the abstract
+agrees with flat timing within 6 ps for output setup at every interface.
+It is optimistic for inputs by 21 to 34 ps in setup and 26 to 42 ps in
+hold (tap lanes 21.2 and 23.7 ps in setup at SS, where flat timing gives
+-2.6 and -5.1 ps and the abstract 18.6 and 18.5 ps), and for punt output
+hold by 44 ps. It is pessimistic for the other outputs' hold by up to
+42 ps. Until the views are rebuilt so that these agree, the chip top must
+not take input slack from the Liberty views, and must time the tap and
+mirror ports flat. The reset paths (``rst_n``, ``host_rst_n``) are bounded
+by a maximum delay that the abstract does not reproduce (166 and 388 ps
+apart), so they are checked flat only.
+
+The Liberty views are written under the layout's constraints, in which
+``scan_en`` and ``pwr_iso_en`` are free, so the abstract times the scan
+inputs in ``func`` and the functional paths in ``shift``, which the flat
+timing of those modes holds constant. Such rows are timed in one view only
+and are listed apart.
+
+What is not signed off
+----------------------
+
+Pass 4 is not signed off at either level. These are the open items of its
+sign-off reports, with their figures. The top's DRC and electrical checks
+are met, and failed in that run only on stale pending rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - level
+     - check
+     - pass 4
+   * - top
+     - setup at SS in ``func`` and ``iso``
+     - -4.5 ps, 6 of 7,372 endpoints, from ``tap1_valid``
+   * - top
+     - static IR drop
+     - VDD 3.41%, VSS 3.09%, VDD_SW 6.55% at ``u_sw``, against 2.0%
+   * - partition
+     - setup at SS
+     - -6.4 ps, 5 of 51,292 endpoints, in the punt FIFO's stage gate
+   * - partition
+     - hold at FF
+     - -2.3 ps, 7 endpoints, mirror port 0 skid to output registers
+   * - partition
+     - slew, port skew and clock slew
+     - 5 slew pins at SS, port skew 91 ps against 47 ps at SS, clock slew
+       206 ps against 60 ps at TT (47 pins)
+   * - partition
+     - static IR drop
+     - VDD_SW 0.81%, VSS 0.93%, against 0.4%
+   * - both
+     - power in ``iso`` mode
+     - not analysed
 
 What the chip top provides
 --------------------------
@@ -184,7 +552,8 @@ What the chip top provides
 - VDD and VSS always on, and VDD_SW from a regulator that turns it off
   only after the power sequence has isolated the partition and put it in
   reset.
-- ``clk`` and ``host_clk``, asynchronous to each other, with ``host_clk``
+- ``clk`` and ``host_clk``, asynchronous to each other, each reaching the
+  block early by the mean insertion delay of its corner, with ``host_clk``
   also clocking the host's punt receiver.
 - ``pwr_iso_en`` and ``pwr_sw_rst_n`` from the power sequencer, within
   the budget that the specification gives them.

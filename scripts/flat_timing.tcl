@@ -27,6 +27,7 @@ proc need {path what} {
 # LIBRARIES
 # The partition is linked from its netlist, so its own timing views are never read here. The macro views are
 # typical-only, and the fast corner takes the view already read for the slow one (message 1140).
+set macros {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46}
 define_corners {*}[dict keys $corners]
 suppress_msg 1212 1140
 dict for {corner suffix} $corners {
@@ -36,7 +37,7 @@ dict for {corner suffix} $corners {
       read_liberty -corner $corner [need $lib_dir/asap7sc7p5t_$group.lib "cell library"]
     }
   }
-  foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46} {
+  foreach macro $macros {
     read_liberty -corner $corner [need $view_dir/$macro.lib "macro view"]
   }
 }
@@ -212,9 +213,83 @@ if {$unconstrained > 10} {
   fail "[expr {$unconstrained - 10}] more unconstrained endpoints in a crossing"
 }
 
+# CLOCK ARRIVAL
+# Each level's port budgets count from its own registers' mean clock arrival, and the top's tree is balanced on
+# the partition's mean from its view. The two means of clk must agree in flat timing as well. Macro clock pins
+# are no sinks of either tree and are left out, as in the layout.
+proc arrival_figures {clock suffix label times} {
+  set count [llength $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+  set square 0.0
+  foreach time $times {
+    set square [expr {$square + ($time - $mean) ** 2}]
+  }
+  puts [format "arrival %s %s %s: mean %.1f ps, min %.1f, max %.1f, sd %.1f, registers %d" $clock $suffix $label \
+    $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {sqrt($square / $count)}] $count]
+  return $mean
+}
+
+set arrival_limit 10.0
+set arrival_compared 0
+if {!$clock_tree_built} {
+  puts "flat-timing $mode: ideal clocks, so the two levels' clock arrivals are not compared"
+} elseif {[info commands ::clock_arrival::latencies] eq ""} {
+  fail "no clock arrival can be measured, because the SDC did not source the sign-off SDC procedures"
+} else {
+  set latencies [::clock_arrival::latencies $macros]
+  foreach clock {clk host_clk} {
+    if {![dict exists $latencies $clock]} {
+      fail "$clock reaches no register with a propagated arrival"
+      continue
+    }
+    dict for {corner suffix} $corners {
+      set times [dict create $top {} $partition {}]
+      set missing {}
+      dict for {pin pin_corners} [dict get $latencies $clock] {
+        if {![dict exists $pin_corners $corner]} {
+          lappend missing [get_full_name $pin]
+          continue
+        }
+        set level [expr {[string match $instance/* [get_full_name $pin]] ? $partition : $top}]
+        dict lappend times $level [sta::time_sta_ui [dict get $pin_corners $corner]]
+      }
+      if {[llength $missing]} {
+        fail "$clock $suffix: [llength $missing] register clock pins have no arrival, such as [lrange $missing 0 4]"
+      }
+      set means {}
+      foreach level [list $top $partition] {
+        if {[llength [dict get $times $level]] == 0} {
+          fail "$clock $suffix: no register of $level has a clock arrival"
+          continue
+        }
+        dict set means $level [arrival_figures $clock $suffix $level [dict get $times $level]]
+      }
+      if {[dict size $means] < 2} {
+        continue
+      }
+      arrival_figures $clock $suffix "both levels" [concat {*}[dict values $times]]
+      set difference [expr {[dict get $means $partition] - [dict get $means $top]}]
+      puts [format "arrival %s %s: %s mean minus %s mean %.1f ps" $clock $suffix $partition $top $difference]
+      if {$clock eq "clk"} {
+        incr arrival_compared
+        if {abs($difference) > $arrival_limit} {
+          fail [format "clk %s: the mean register arrival of %s is %.1f ps from that of %s, more than %.0f ps" \
+            $suffix $partition $difference $top $arrival_limit]
+        }
+      }
+    }
+  }
+}
+
 # VERDICT
 if {$failures} {
   puts "FAIL flat-timing $mode: $failures failures"
   exit 1
 }
-puts "PASS flat-timing $mode: no negative setup or hold slack at [join [dict keys $corners] { and }], every crossing constrained"
+if {$arrival_compared} {
+  set arrival_verdict [format "both levels' mean clk arrival within %.0f ps" $arrival_limit]
+} else {
+  set arrival_verdict "clock arrivals not compared with ideal clocks"
+}
+puts "PASS flat-timing $mode: no negative setup or hold slack at [join [dict keys $corners] { and }], every crossing\
+  constrained, $arrival_verdict"

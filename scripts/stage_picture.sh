@@ -44,5 +44,6 @@ GDS_ALLOW_EMPTY='fake.*|izoard_sw' klayout -zz -rd design_name="$level" -rd in_d
   -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
   -rd seal_file= -rd out_file="$work/$stage.gds" -rd tech_file="$work/klayout.lyt" -rd layer_map= \
   -r "${FLOW_HOME:-/opt/orfs/flow}/util/def2stream.py" > "$work/gds.log" 2>&1
-klayout -zz -rd gds="$work/$stage.gds" -rd boxes="$work/outlines.txt" -rd png="$work/full.png" -r scripts/layout_image.py
+QT_QPA_PLATFORM=offscreen klayout -z -rd gds="$work/$stage.gds" -rd boxes="$work/outlines.txt" -rd png="$work/full.png" \
+  -r scripts/routing_image.py
 convert "$work/full.png" -resize 300x600 "$out"

@@ -4,7 +4,12 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/floorplan_util.tcl
 source $flow_dir/common/layout.tcl
 set started [clock seconds]
-load_layout route $repair_corners
+
+# A second pass starts from the first one's database and extraction, so the
+# misses left by the cells that the first pass added are judged as routed.
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+load_layout $source $repair_corners
 set ::clock_tree_built 1
 
 # The swaps are judged in the functional mode, as sign-off times it, with
@@ -17,9 +22,9 @@ if {!$eco_repair} {
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [concat $dont_use $fast_vt]
 foreach corner $repair_corners {
-  read_spef -corner $corner $level_dir/route.spef
+  read_spef -corner $corner $level_dir/$source.spef
 }
-report_layout eco_initial $repair_corners $started
+report_layout ${stage}_initial $repair_corners $started
 
 # VT SWAP
 # An SLVT cell has its LVT twin's footprint and pins, so a swap leaves every
@@ -181,8 +186,8 @@ if {$eco_hold_rounds > 0} {
       }
       foreach cell $chain {
         set net [$iterm getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_${round}_$count]
-        set output [odb::dbNet_create $block eco_hold_${round}_${count}_net]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${stage}_hold_${round}_$count]
+        set output [odb::dbNet_create $block ${stage}_hold_${round}_${count}_net]
         $iterm disconnect
         $iterm connect $output
         [$buffer findITerm A] connect $net
@@ -220,8 +225,8 @@ dict for {name net} $slew_nets {
   }
   lassign [pin_center $driver] driver_x driver_y
   set location [list [expr {($driver_x + $x / [llength $loads]) / 2}] [expr {($driver_y + $y / [llength $loads]) / 2}]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_slew_repeater] eco_slew_$repeaters]
-  set output [odb::dbNet_create $block eco_slew_${repeaters}_net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_slew_repeater] ${stage}_slew_$repeaters]
+  set output [odb::dbNet_create $block ${stage}_slew_${repeaters}_net]
   foreach load $loads {
     $load disconnect
     $load connect $output
@@ -235,9 +240,9 @@ dict for {name net} $slew_nets {
 puts "eco: $repeaters slew repeaters, $slew_skipped nets left for their loads' hold"
 
 if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0} {
-  save_stage eco
-  extract_routed_parasitics $level_dir/eco.spef $repair_corners
-  report_layout eco $repair_corners $started [list swapped_to_slvt $swapped hold_cells 0 \
+  save_stage $stage
+  extract_routed_parasitics $level_dir/$stage.spef $repair_corners
+  report_layout $stage $repair_corners $started [list swapped_to_slvt $swapped hold_cells 0 \
     macro_clock_delays 0 changed_cells 0]
   exit
 }
@@ -331,8 +336,8 @@ global_route -congestion_iterations 50 -allow_congestion
 # runs again, at most eco_route_retries times.
 proc eco_detailed_route {retries} {
   for {set attempt 0} {1} {incr attempt} {
-    set log $::report_dir/eco_route_$attempt.log
-    set command [list detailed_route -output_drc $::report_dir/eco_drc.rpt \
+    set log $::report_dir/${::stage}_route_$attempt.log
+    set command [list detailed_route -output_drc $::report_dir/${::stage}_drc.rpt \
       -droute_end_iter $::route_iterations -verbose 1]
     if {![catch {tee -file $log $command} message]} {
       return $attempt
@@ -362,7 +367,7 @@ set rounds 0
 set retries 0
 if {[llength $changed]} {
   set retries [eco_detailed_route $eco_route_retries]
-  while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $rounds < $antenna_rounds} {
+  while {[check_antennas -report_file $report_dir/${stage}_antennas.rpt] && $rounds < $antenna_rounds} {
     repair_antennas
     eco_detailed_route $eco_route_retries
     incr rounds
@@ -373,14 +378,14 @@ global_connect
 check_placement -verbose
 
 set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set file [open $report_dir/eco_drc.rpt]
+if {[file exists $report_dir/${stage}_drc.rpt]} {
+  set file [open $report_dir/${stage}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
 }
-save_stage eco
+save_stage $stage
 
-extract_routed_parasitics $level_dir/eco.spef $repair_corners
-report_layout eco $repair_corners $started [list drc_markers $markers antenna_rounds $rounds \
+extract_routed_parasitics $level_dir/$stage.spef $repair_corners
+report_layout $stage $repair_corners $started [list drc_markers $markers antenna_rounds $rounds \
   swapped_to_slvt $swapped hold_cells $hold_inserted slew_repeaters $repeaters route_retries $retries \
   macro_clock_delays $delayed leaf_buffers_moved $relocated changed_cells [llength $changed]]

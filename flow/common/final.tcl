@@ -4,7 +4,8 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/floorplan_util.tcl
 source $flow_dir/common/layout.tcl
 set started [clock seconds]
-load_layout eco $repair_corners
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "eco"}]
+load_layout $source $repair_corners
 set ::clock_tree_built 1
 read_constraints
 
@@ -31,8 +32,8 @@ foreach inst [$block getInsts] {
 close $file
 
 # FIGURES
-# Nothing is routed here, so the ECO's extraction serves.
-file copy -force $level_dir/eco.spef $level_dir/final.spef
+# Nothing is routed here, so the last ECO pass's extraction serves.
+file copy -force $level_dir/$source.spef $level_dir/final.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $level_dir/final.spef
 }
