@@ -278,3 +278,44 @@ handled by the sign-off command in the top's power analysis.
        host holds ``punt_ready`` low. At least four are kept in command
        order and the rest are counted as dropped.
      - fixed
+
+Reading of the fourth pass
+--------------------------
+
+A reading of the fourth pass's layout and power views found two more
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 9 22 23 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - ``sw_idle`` left the partition and was left unconnected and
+       unclamped at the top. An unclamped switched output floats when the
+       rail is off; with no load it did no harm, but any later use at the
+       top would have read an unknown value.
+     - minor
+     - The port is removed (RTL changed after freeze for this finding).
+       The idle status stays in the partition's status register at
+       0x10E, where the host reads it.
+     - ``+test=power``, which polls the idle bit through 0x10E; the
+       isolation check, which forces every remaining partition output
+       unknown and checks the clamps.
+     - fixed
+   * - 2
+     - The SRAM power views keep the kit's 128.9 uW of leakage per
+       macro, about 1.8 mW above the specified SRAM power, so every power
+       and IR figure errs high.
+     - minor
+     - Kept, since it errs on the safe side for IR. Every power figure
+       that includes the SRAMs says so and is marked an estimate (the
+       SRAM Liberty is typical-only).
+     - the power and IR figures in the run records and the README
+     - noted
+

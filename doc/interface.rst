@@ -548,9 +548,6 @@ may admit.
    * - ``sw_ready``
      - out
      - the partition is out of reset and accepts heads and reads
-   * - ``sw_idle``
-     - out
-     - the idle condition above
    * - ``mirM_*``, ``punt_*``
      - out, in
      - the channels, before their clamps

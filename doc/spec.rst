@@ -69,8 +69,8 @@ enabled. Inputs of the partition are not clamped. There are 1,055 clamps:
 - ``sw_ready``, 1
 - the scan outputs of the 18 switched chains, 18
 
-``sw_idle`` is read through the partition's own status register and has
-no load in the top, so it needs no clamp.
+The idle status is read through the partition's own status register
+(0x10E), so the partition has no idle port.
 
 Scan chains stay inside one level, and so inside one domain, and inside one
 clock.
@@ -647,7 +647,7 @@ constraints share each path between the two sides as follows.
      - in the top
      - in the partition
      - outside delay in the partition's constraints
-   * - ``wr*``, ``cfg_*``, ``sw_rst_n``, ``sw_ready``, ``sw_idle``
+   * - ``wr*``, ``cfg_*``, ``sw_rst_n``, ``sw_ready``
      - 943 - 28 = 915 ps
      - 470 ps
      - 445 ps
@@ -688,12 +688,24 @@ levels in every mode and corner.
 Outline
 ~~~~~~~
 
-The outline is sized from the placed area, measured as (standard cells +
-macros) / core by the floorplan check, against 53% for the engine. The die
-is 167 x 334 um, twice as tall as wide, with a 1 um core inset. At
-placement (commit 88d8fe2) the engine is at 51.2%, with 15,670 um2 of
-cells and 12,376 um2 of SRAMs over 54,742 um2 of core. This leaves room
-for the clock tree and hold repair before it reaches 53%.
+The outline is fixed at RTL freeze at 172 x 344 um (59,168 um2), twice as
+tall as wide, from the routed engine's area at 53% utilization; the
+locked limits hold it. The core is inset 1 um, so it is 170 x 342 um.
+
+The partition takes the area added over the fourth pass's 167 x 334 um.
+There its 140 x 318 um region was 67% utilized by cells and macros once
+routed, and its write port sent long nets round itself. The always-on
+parts keep their widths, and the partition's region is what remains:
+
+- across, 170 um of core is the west column (18 um, at least 16 um), the
+  partition's 2 um halo, the partition (144 um), the halo again and the
+  east strip (4 um)
+- along, 342 um is the south band (4 um), the halo, the partition
+  (330 um), the halo and the north band (4 um)
+
+The partition is placed at (21, 7) um. Its core, inset 3 um for its ring,
+is 138 x 324 um, so its 27,500 um2 of placed cells and macros fill about
+62% of it, against 67% before.
 
 .. list-table::
    :header-rows: 1
@@ -711,13 +723,11 @@ for the clock tree and hold repair before it reaches 53%.
        (PDN-0179)
    * - 167 x 334
      - 88d8fe2
-     - grid built, engine and partition within their limits
-
-The partition's region is 140 x 318 um, placed at (20.016, 8.016). At
-placement it is 61.7% utilized, with 13,568 um2 of cells and 12,172 um2 of
-macros over its 41,744 um2 core, against its own limit of 63%. The
-partition is the region that sets the outline. The outline is locked at
-RTL freeze (see "RTL freeze").
+     - grid built, engine and partition within their limits; the routed
+       partition at 67% (fourth pass)
+   * - 172 x 344
+     - ebe30a7
+     - fixed at RTL freeze
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -762,8 +772,8 @@ leftover slack.
 Floorplan
 ---------
 
-The figures below are at the outline of 167 x 334 um, with a core of 165
-x 332 um, and x and y are measured from the die's lower left corner.
+The figures below are at the outline of 172 x 344 um, with a core of 170
+x 342 um, and x and y are measured from the die's lower left corner.
 Rows and sites round each region by up to 0.27 um.
 
 .. list-table::
@@ -774,26 +784,26 @@ Rows and sites round each region by up to 0.27 um.
      - size (um)
      - contents
    * - west always-on column
-     - 17 x 332
+     - 18 x 342
      - lane 0 in the upper half and lane 1 in the lower half, each with its
        input registers at the pins, its session macro and sampler beside
        them, and its decision registers, with the configuration unit
        beside lane 0
    * - partition ``izoard_sw``
-     - 140 x 318
-     - at x = 20 to 160 and y = 8 to 326, with a 2 um halo on every side
+     - 144 x 330
+     - at x = 21 to 165 and y = 7 to 337, with a 2 um halo on every side
    * - east always-on strip
-     - 4 x 332
+     - 4 x 342
      - mirror clamps, their port buffers and isolation-enable registers
    * - north always-on band
-     - 144 x 5
+     - 148 x 4
      - punt clamps, the host-side enable synchronizer and punt pins
    * - south always-on band
-     - 144 x 5
+     - 148 x 4
      - power-sequencer, clock, reset and scan pins
 
-Across the core this is 17 + 2 + 140 + 2 + 4 = 165 um, and along it
-5 + 2 + 318 + 2 + 5 = 332 um.
+Across the core this is 18 + 2 + 144 + 2 + 4 = 170 um, and along it
+4 + 2 + 330 + 2 + 4 = 342 um.
 
 Inside the partition the eight buffer macros form a 2 x 2 array of bank
 pairs in the middle. Each pair is two macros facing a shared pin channel,
@@ -839,27 +849,78 @@ chapter "Implementation Results" (Section 4.5, Figure 4.12), which gives
 each voltage island its own power ring, the partition has a VDD_SW and VSS
 ring on M6/M7 at its edge. The top has no ring. The east strip and the two
 bands are narrower than a strap pitch and get a pair of VDD and VSS straps
-each. M8 rows carry VDD, VSS and VDD_SW across the whole die, and M9
-straps run under the bump columns, one supply and one VSS strap under each
-pad. The M8 rows feed the partition's M7 pins and the always-on straps.
+each. M8 and M9 carry power only.
 
-The VDD_SW bumps stand in the columns at x = 60 and 100, so the M8 rows
-carry the partition's current up to 60 um sideways to its east edge. The
-kit gives M7 to M9 the same sheet resistance (0.401 ohm per square) and
-limits M8 and M9 to 2 um width, so the rows are 2 um wide on a 10 um
-pitch, one of each net, and the M9 straps are 2 um wide.
+Currents at the workload
+  The fourth pass's sign-off power at the typical corner gives the
+  currents at 0.7 V: the partition 79.0 mW, so 113 mA on VDD_SW, and the
+  top's own cells 13.6 mW, so 19 mA on VDD; VSS returns both, 132 mA.
+  The SRAM power views keep 128.9 uW of leakage per macro, about 1.8 mW
+  above the specified SRAM power, so these currents err high (an estimate:
+  the SRAM Liberty is typical-only).
 
-Bumps lie on a 40 um grid over the whole outline, with its phase fixed to
-the outline. The first site is 20 um from the west and south die edges,
-which gives columns at x = 20, 60, 100 and 140 and rows at y = 20 to 300.
-Sites alternate between VSS and a supply along every row and column.
-VDD_SW bumps lie only over the partition. VDD takes the supply sites of the
-west-most column, 2 um east of the always-on column, and of the east-most
-column, 22 um west of the clamp strip, and reaches the strips and bands on
-M8/M9. Each site feeds the M9 stripe of its net that passes under it, and
-the sites are the IR sources at the top.
+Bumps
+  Bumps lie on a 40 um grid over the whole outline, with its phase fixed
+  to the outline: the first site is 20 um from the west and south die
+  edges, which gives columns at x = 20, 60, 100 and 140 and rows at y = 20
+  to 300. Sites alternate between VSS and a supply along every row and
+  column. The supply sites are assigned by current: VDD takes only the
+  west column's four (x = 20, over the always-on column), and VDD_SW the
+  twelve over the partition. This is 4.9 mA a bump on VDD, 9.4 mA on
+  VDD_SW and 8.3 mA on each of the 16 VSS bumps. Each site feeds the M9
+  straps of its net under its 16 um pad, at points 2 um apart along each
+  strap, and these are the IR sources at the top. ``make bumps`` writes
+  the map and the sources from the top's grid.
 
-.. list-table::
+M9
+  M9 is filled with 1.6 um straps, the deck's widest, at its 1.04 um
+  spacing for wide lines: VSS alternates with VDD over the west column
+  (x = 1.2 to 28 um) and over the east strip (x = 165.2 to 171 um), and
+  with VDD_SW over the partition (x = 31 to 162 um). In each region a net
+  holds 30% of the layer. pdngen drops without a message a strap that lies
+  within about 2 um of a strap from another call, so the regions stand
+  3 um apart.
+
+M8
+  M8 rows are 2 um wide with 1.2 um between them. Every 22.4 um they
+  repeat VDD and three pairs of VSS and VDD_SW, so VDD_SW and VSS each hold
+  27% of the layer and VDD 9%. From their offset a VDD and a VSS row cross
+  each band. The rows carry each bump's current sideways to the M9 straps
+  of other columns and down to M7.
+
+Feeds into the partition
+  The partition is fed where the top's M8 rows of VDD_SW and VSS cross its
+  M7 pins of the same net, with full via arrays. With three rows of each
+  net every 22.4 um, each M7 strap is fed every 7.5 um on average, against
+  once every 30.7 um in the fourth pass, where a rough estimate put about
+  2.5 mV on M7 alone.
+
+Partition straps
+  The partition's M5 straps are at 2.7 um pitch, half the top's, which
+  halves the rail span between M2 and M5 and doubles the via stacks down
+  to the rails. In the fourth pass the drop peaked at output and clock
+  buffers by the east edge, where the cell current meets the 28 ohm/um
+  rails and 46 ohm via stacks. M6 and M7 are unchanged.
+
+Predicted drop
+  The grid estimate (``make grid-estimate``, scripts/grid_estimate.tcl,
+  the kit's sheet resistances with M7's for M8 and M9, the partition's
+  79.0 mW drawn at its instance) gives VDD_SW at the top 0.68% on this
+  grid at the grid stage, against 6.55% on the fourth pass's grid, whose
+  own estimate matched sign-off's 6.55%. With five M8 rows every 22.4 um
+  instead of seven it gave 2.04%. These are estimates; sign-off's ir check
+  is the judge, and its figures are in the run records. The drop at each
+  level is held against its share: 2.0% at the top and 0.4% in the
+  partition, at the workload.
+
+  The estimate and sign-off both draw the hardened partition's whole
+  current at one instance, and the solver sinks it along the line through
+  the partition's centre (y = 172 um), where the largest currents appear
+  on the M8 rows and M7 pins. The top's VDD_SW figure therefore depends on
+  where the rows cross that line, which a distributed load would not. This
+  is a weakness of both analyses, not checked by any other means here.
+
+.. list-table:: Bump map
    :header-rows: 1
    :stub-columns: 1
 
@@ -877,7 +938,7 @@ the sites are the IR sources at the top.
      - VSS
      - VDD_SW
      - VSS
-     - VDD
+     - VDD_SW
    * - 220
      - VDD
      - VSS
@@ -887,7 +948,7 @@ the sites are the IR sources at the top.
      - VSS
      - VDD_SW
      - VSS
-     - VDD
+     - VDD_SW
    * - 140
      - VDD
      - VSS
@@ -897,7 +958,7 @@ the sites are the IR sources at the top.
      - VSS
      - VDD_SW
      - VSS
-     - VDD
+     - VDD_SW
    * - 60
      - VDD
      - VSS
@@ -907,10 +968,9 @@ the sites are the IR sources at the top.
      - VSS
      - VDD_SW
      - VSS
-     - VDD
+     - VDD_SW
 
-This gives 16 VSS, 8 VDD and 8 VDD_SW bumps, the same map as at the start
-outline. When the outline is locked the map is recomputed by the same rule.
+This gives 16 VSS, 4 VDD and 12 VDD_SW bumps.
 
 Scan
 ----

@@ -313,7 +313,6 @@ module izoard_mre (
   );
 
   // SWITCHED PARTITION
-  // The idle status is read through the partition's own register, so sw_idle has no use at this level.
   izoard_sw u_sw (
     .clk        (clk),
     .host_clk   (host_clk),
@@ -342,7 +341,6 @@ module izoard_mre (
     .cfg_err    (cfg_err),
     .cfg_data   (cfg_data),
     .sw_ready   (sw_ready_raw),
-    .sw_idle    (),
     .mir0_valid (mirror_raw[0]),
     .mir0_sop   (mirror_raw[1]),
     .mir0_eop   (mirror_raw[2]),

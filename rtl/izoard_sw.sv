@@ -37,7 +37,6 @@ module izoard_sw #(
 
   // STATUS
   output logic         sw_ready,
-  output logic         sw_idle,
 
   // MIRROR CHANNELS
   output logic         mir0_valid,
@@ -390,7 +389,6 @@ module izoard_sw #(
     .engine_idle  (engine_idle),
     .mirror_idle  (mirror_idle),
     .punt_idle    (punt_idle),
-    .sw_idle      (sw_idle),
     .resp_valid   (resp_valid),
     .resp_data    (resp_data),
     .resp_pop     (resp_pop)

@@ -25,7 +25,6 @@ module mre_sw_regs (
   input  logic [3:0]      engine_idle,
   input  logic [2:0]      mirror_idle,
   input  logic            punt_idle,
-  output logic            sw_idle,
 
   // RESPONSES
   output logic            resp_valid,
@@ -112,6 +111,8 @@ module mre_sw_regs (
   end
 
   // IDLE STATUS
+  // Read at 0x10E only: the partition has no idle port.
+  logic sw_idle;
   always_ff @(posedge clk) begin
     if (rst)
       sw_idle <= 1'b0;

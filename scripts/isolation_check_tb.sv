@@ -252,7 +252,6 @@ module isolation_check_tb;
   task rail_off;
     begin
       force dut.u_sw.sw_ready = 1'bx;
-      force dut.u_sw.sw_idle = 1'bx;
       force dut.u_sw.mir0_valid = 1'bx;
       force dut.u_sw.mir0_sop = 1'bx;
       force dut.u_sw.mir0_eop = 1'bx;

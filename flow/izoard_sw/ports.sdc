@@ -19,7 +19,7 @@ set boundary_inputs [get_ports {wr* cfg_* sw_rst_n}]
 set_input_delay {*}$clk_edge -max 470 $boundary_inputs
 set_input_delay {*}$clk_edge -min 0 $boundary_inputs
 
-set boundary_outputs [get_ports {sw_ready sw_idle}]
+set boundary_outputs [get_ports {sw_ready}]
 set_output_delay {*}$clk_edge -max 470 $boundary_outputs
 set_output_delay {*}$clk_edge -min 0 $boundary_outputs
 

@@ -42,7 +42,7 @@ set utilization_limit 0.63
 # Pin sides follow the neighbours at the top: lanes and configuration west
 # (lane 0 in the upper half), clamps east, punt band north, south band south.
 set pin_groups {
-  {west  0.50 1.00 {wr0_* cfg_* sw_ready sw_idle}}
+  {west  0.50 1.00 {wr0_* cfg_* sw_ready}}
   {west  0.00 0.50 {wr1_*}}
   {east  0.67 1.00 {mir0_*}}
   {east  0.33 0.67 {mir1_*}}
