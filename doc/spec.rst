@@ -1183,3 +1183,9 @@ of 169.6 x 339.2 um. With the 1 um inset and rounded up, the die is 172 x
 52.4%. The first routed pass still ran on the 167 x 334 um outline, where
 the engine fills 55.7% of the core, so the next floorplan moves to the
 frozen outline.
+
+Changes after freeze:
+
+- ``sw_idle`` removed from the partition's ports (commit 27846af), for the
+  reading of the fourth pass (doc/design_review.rst, "Reading of the
+  fourth pass", case 1): it left the partition unclamped and unused.
