@@ -704,8 +704,9 @@ parts keep their widths, and the partition's region is what remains:
   (330 um), the halo and the north band (4 um)
 
 The partition is placed at (21, 7) um. Its core, inset 3 um for its ring,
-is 138 x 324 um, so its 27,500 um2 of placed cells and macros fill about
-62% of it, against 67% before.
+is 138 x 324 um. At placement its cells and macros (25,736 um2) fill 58%
+of it, against 61.7% at placement and 67% once routed in the fourth
+pass.
 
 .. list-table::
    :header-rows: 1
