@@ -293,13 +293,14 @@ bumps: $(BUILD)/$(TOP)/grid.odb
 # The static drop of the partition's supply at the top, from the placed
 # database and the committed bump sources, to compare grid options before
 # routing. The hardened partition draws its whole power from one instance;
-# 79.0 mW is its fourth-pass sign-off power. An estimate: sign-off's ir check
-# is the judge.
+# 79.0 mW is its fourth-pass sign-off power. The top's own cells take their
+# power from func.sdc's clocks and the tool's default activity. An estimate:
+# sign-off's ir check is the judge.
 GRID_ESTIMATE_NET ?= VDD_SW
 GRID_ESTIMATE_POWER ?= u_sw=79.0
 grid-estimate: $(BUILD)/$(TOP)/place.odb
 	$(call RUN_STAGE,$(TOP),grid_estimate,scripts/grid_estimate.tcl,ODB=$< SOURCES=$(FLOW)/$(TOP)/bumps.toml \
-	  NET=$(GRID_ESTIMATE_NET) POWER='$(GRID_ESTIMATE_POWER)' REPORT=$(BUILD)/$(TOP)/reports/grid_estimate_$(GRID_ESTIMATE_NET).csv)
+	  NET=$(GRID_ESTIMATE_NET) POWER='$(GRID_ESTIMATE_POWER)' SDC=$(FLOW)/$(TOP)/func.sdc REPORT=$(BUILD)/$(TOP)/reports/grid_estimate_$(GRID_ESTIMATE_NET).csv)
 	tail -n 3 $(BUILD)/$(TOP)/logs/grid_estimate.log
 
 # TARGETS

@@ -7,6 +7,9 @@
 #   NET        supply net
 #   POWER      instance=milliwatts pairs drawn from NET, e.g. "u_sw=79.0"
 #   SOURCE_UM  half side of each source square (0.8)
+#   SDC        optional constraints, so that the other cells' power follows
+#              the clocks (without them the tool's default activity puts the
+#              top's cells near 0.77 W, 56 times its sign-off power)
 source $::env(FLOW_DIR)/common/platform.tcl
 source $flow_dir/$level/setup.tcl
 set net_name $::env(NET)
@@ -15,6 +18,10 @@ set half [expr {[info exists ::env(SOURCE_UM)] ? $::env(SOURCE_UM) : 0.8}]
 read_lefs
 read_libraries typical
 read_db $::env(ODB)
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set ::clock_tree_built 0
+  read_sdc $::env(SDC)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]

@@ -53,7 +53,10 @@ set power_net VDD
 set ground_net VSS
 set switched_net VDD_SW
 set rail_pitch 0.54
-set strap_m5 {0.12 0.072 5.4 0.3}     ;# width spacing pitch offset
+# M5 straps at 2.7 um, half the M6 pitch, as in the partition: on the placed
+# top with func.sdc's clocks (11.4 mW on VDD), the grid estimate put the
+# lanes' worst VDD drop at 1.78% with a 5.4 um pitch and 1.24% with 2.7 um.
+set strap_m5 {0.12 0.072 2.7 0.3}     ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.2 10.8 2.0}
 # M8 rows repeat VDD and three pairs of VSS and VDD_SW at their 2 um width
