@@ -404,10 +404,15 @@ PARASITICS ?= $(FLAT_SPEF_DIR)
 TIMING_MODES := func iso shift
 FLAT_TIMING = timeout 3600 env LIB_DIR=$(LIB_DIR) VIEW_DIR=$(VIEW_DIR) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 UTILIZATION = timeout 600 $(OPENROAD) $(THREADS) scripts/utilization.tcl
+# Sign-off draws the partition's current along the line through its centre; this estimate spreads it over the
+# partition's via arrays (scripts/ir_spread.py), with the partition's power from its sign-off run.
+IR_SPREAD = env LEVEL=$(TOP) BUILD_DIR=$(BUILD) FLOW_DIR=$(FLOW) LIB_DIR=$(LIB_DIR) VIEW_DIR=$(VIEW_DIR) \
+  $(PYTHON) scripts/ir_spread.py --odb $(FINAL_ODB_$(TOP)) --sources $(FLOW)/$(TOP)/bumps.toml \
+  --sdc $(FLOW)/$(TOP)/func.sdc
 
-.PHONY: checks check-scan check-reset check-isolation check-flat-timing check-utilization checks-case
+.PHONY: checks check-scan check-reset check-isolation check-flat-timing check-utilization check-ir-spread checks-case
 
-checks: check-scan check-reset check-isolation check-flat-timing check-utilization
+checks: check-scan check-reset check-isolation check-flat-timing check-utilization check-ir-spread
 
 check-scan:
 	@status=0; \
@@ -445,6 +450,9 @@ check-flat-timing: $(CELL_LIBS) $(VIEWS) $(FLAT_SPEF_DIR)/SS.spef $(FLAT_SPEF_DI
 	exit $$status
 
 # The partition goes first, since the top's figures are the engine's and add the partition's.
+check-ir-spread:
+	$(IR_SPREAD) --report $(BUILD)/signoff/$(PARTITION)/report.json --work $(CHECK_DIR)/ir_spread
+
 check-utilization:
 	@rm -rf $(CHECK_DIR)/utilization
 	@mkdir -p $(CHECK_DIR)
@@ -492,6 +500,9 @@ checks-case: $(CELL_LIBS) $(VIEWS)
 	  CHECK_CASE=tests/cases/vt_all_slvt.tcl $(UTILIZATION) > $(CASE_DIR)/utilization.log 2>&1
 	grep -E "^(utilization|slvt|PASS|FAIL)" $(CASE_DIR)/utilization.log
 	grep -q "^FAIL utilization $(PARTITION): SLVT share" $(CASE_DIR)/utilization.log
+	! $(IR_SPREAD) --partition-mw 400 --nets VDD_SW --work $(CASE_DIR)/ir_spread > $(CASE_DIR)/ir_spread.log 2>&1
+	cat $(CASE_DIR)/ir_spread.log
+	grep -q "^ir-spread VDD_SW: .* over 2.0%" $(CASE_DIR)/ir_spread.log
 
 # HAND-OFF VIEWS
 # The top's views for chip integration, written from its final database. Each Liberty view is timed in a session

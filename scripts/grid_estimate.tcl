@@ -7,6 +7,10 @@
 #   NET        supply net
 #   POWER      instance=milliwatts pairs drawn from NET, e.g. "u_sw=79.0"
 #   SOURCE_UM  half side of each source square (0.8)
+#   SPREAD     optional instance of a hardened block whose power (from
+#              POWER) is drawn evenly at every via array of NET that lands
+#              on it from the layer above its pins, instead of by the solver
+#              along the line through the block's centre
 #   SDC        optional constraints, so that the other cells' power follows
 #              the clocks (without them the tool's default activity puts the
 #              top's cells near 0.77 W, 56 times its sign-off power)
@@ -68,6 +72,80 @@ foreach pair [split $::env(POWER)] {
     error "grid-estimate: no instance $name"
   }
   psm::set_inst_power $inst [sta::cmd_scene] [expr {$milliwatts / 1000.0}]
+  dict set block_power $name [expr {$milliwatts / 1000.0}]
+}
+
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "grid_estimate_$net_name.csv"}]
+
+# SPREAD LOAD
+# The solver draws a block's current where its pins cross the line through
+# its centre. For a block fed over hundreds of via arrays that puts its whole
+# current into a few pin segments. With SPREAD, the block draws nothing and
+# a sink cell of 0.2 um with a pin of NET on the upper layer stands on each
+# via array that lands on the block's pins, each drawing an equal share.
+if {[info exists ::env(SPREAD)] && $::env(SPREAD) ne ""} {
+  set spread [$block findInst $::env(SPREAD)]
+  if {$spread eq "NULL" || ![dict exists $block_power $::env(SPREAD)]} {
+    error "grid-estimate: SPREAD names no instance with a power in POWER"
+  }
+  set box [$spread getBBox]
+  set vias {}
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      if {$bottom ne "M7" || $top ne "M8"} {
+        continue
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        lappend vias $x $y
+      }
+    }
+  }
+  set count [expr {[llength $vias] / 2}]
+  set on_net 0
+  foreach iterm [$spread getITerms] {
+    if {[$iterm getNet] eq $net} {
+      set on_net 1
+    }
+  }
+  if {!$on_net} {
+    set count 0
+    psm::set_inst_power $spread [sta::cmd_scene] 0.0
+    puts "grid-estimate: $::env(SPREAD) draws nothing from $net_name"
+  } elseif {$count == 0} {
+    error "grid-estimate: no M7 to M8 via array of $net_name lands on $::env(SPREAD)"
+  }
+}
+if {[info exists ::env(SPREAD)] && $::env(SPREAD) ne "" && $count > 0} {
+  set lef_file [file join [file dirname [file normalize $report]] grid_estimate_sink_$net_name.lef]
+  set use [expr {[$net getSigType] eq "GROUND" ? "GROUND" : "POWER"}]
+  set file [open $lef_file w]
+  puts $file "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\nMACRO grid_estimate_sink\n  CLASS BLOCK ;\n\
+    ORIGIN 0 0 ;\n  SIZE 0.2 BY 0.2 ;\n  PIN $net_name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n\
+      LAYER M8 ;\n        RECT 0 0 0.2 0.2 ;\n    END\n  END $net_name\nEND grid_estimate_sink\nEND LIBRARY"
+  close $file
+  read_lef -library $lef_file
+  set master [[ord::get_db] findMaster grid_estimate_sink]
+  set share [expr {[dict get $block_power $::env(SPREAD)] / $count}]
+  psm::set_inst_power $spread [sta::cmd_scene] 0.0
+  set index 0
+  foreach {x y} $vias {
+    set sink [odb::dbInst_create $block $master grid_estimate_sink_$index]
+    $sink setLocation [expr {$x - round(0.1 * $units)}] [expr {$y - round(0.1 * $units)}]
+    $sink setPlacementStatus FIRM
+    [$sink findITerm $net_name] connect $net
+    psm::set_inst_power $sink [sta::cmd_scene] $share
+    incr index
+  }
+  puts [format "grid-estimate: %s's %.1f mW spread over %d via arrays of %s" $::env(SPREAD) \
+    [expr {1000 * [dict get $block_power $::env(SPREAD)]}] $count $net_name]
 }
 
 # SOURCES
@@ -115,6 +193,5 @@ foreach {layer x y} $points {
 $pin setPlacementStatus FIRM
 
 # DROP
-set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "grid_estimate_$net_name.csv"}]
 analyze_power_grid -net $net_name -voltage_file $report
 puts "grid-estimate: $net_name fed at $count points, power $::env(POWER)"
