@@ -685,6 +685,42 @@ its insertion delay, and the boundary paths would need thousands of hold
 buffers at FF. Hold across the boundary is checked by flat timing over both
 levels in every mode and corner.
 
+Partition clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters the partition on its south edge, beside ``sw_rst_n`` and
+the scan pins, and ``host_clk`` on its north edge beside the punt pins.
+Each clock is distributed as follows (flow/izoard_sw/cts.tcl and the
+"CLOCK TREE" settings of flow/izoard_sw/setup.tcl):
+
+- a BUFx16f root at the pin, and a tree built by the tool from clusters of
+  at most 30 registers within 40 um, with branch buffers at most 60 um
+  apart (BUFx12 and BUFx16f). Branch points may stand over the bank array,
+  the straight way from the south pin to the north half; kept off it, they
+  went round its edges and 266 registers came more than 47 ps after the
+  mean, against 58 over it (runs/fifth-pass-studies.rst)
+- clock gates at leaf level: a gate with more registers than one cluster
+  is split into copies, each driving one cluster of neighbouring registers
+  within a 100 um half perimeter, so an enable keeps nearly the whole
+  period and no copy spans the block
+- the SRAM clock pins off the register tree's balancing: each hangs from a
+  register leaf through a BUFx4 and is delayed until its write data have
+  60 ps of setup
+- late leaves repaired after the tree: a leaf buffer more than 80 um from
+  its branch whose registers arrive more than 25 ps after the mean is
+  driven from the nearest branch that arrives at most 60 ps earlier, and
+  delay buffers go in front of it until it is within 25 ps of the mean
+- every clock net that drives no register directly (the trunk and branch
+  nets, 148 in the fifth pass) carries a double-width, double-spacing rule
+  on M4 to M7
+
+This is the tool's tree with these rules, not a hand-drawn trunk with
+balanced north and south taps. In the fifth pass's tree (stage report of
+the partition's clock tree) three leaves were repaired, from 64.0, 61.5
+and 72.4 ps late to 1.9, 9.3 and 13.4 ps early, and the registers' mean
+arrival is 408.0 ps at SS and 263.0 ps at FF on ``clk``, 196.7 and
+115.5 ps on ``host_clk``, at placement parasitics.
+
 Outline
 ~~~~~~~
 
