@@ -92,6 +92,7 @@ PARTITION_VIEW_DIR := $(BUILD)/$(PARTITION)/views
 PARTITION_TIMING_VIEWS := $(CORNERS:%=$(PARTITION_VIEW_DIR)/$(PARTITION)_%.lib)
 PARTITION_ARRIVALS := $(CORNERS:%=$(PARTITION_VIEW_DIR)/$(PARTITION)_%_arrival.txt)
 STITCH_EXTRA_$(TOP) := $(BUILD)/$(PARTITION)/scan_chains.txt
+BALANCE_TCL_$(TOP) := $(FLOW)/$(TOP)/clock_balance.tcl
 LAYOUT_VIEWS_$(TOP) := $(PARTITION_TIMING_VIEWS) $(PARTITION_ARRIVALS)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -170,7 +171,7 @@ $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/stitch.odb
 	@test -s $$@
 
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/stitch.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
-	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/$(1)/cts.tcl $(LAYOUT_TCL) \
+	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/$(1)/cts.tcl $(LAYOUT_TCL) $(BALANCE_TCL_$(1)) \
 	  $(FLOW)/$(1)/setup.tcl\#PLACEMENT "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(LAYOUT_VIEWS_$(1))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/stamps/cts
@@ -193,7 +194,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/stamps/route
 	$(call RUN_STAGE,$(1),route,$(FLOW)/common/route.tcl,,$(LAYOUT_THREADS))
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
-	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) \
+	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) $(BALANCE_TCL_$(1)) \
 	  $(FLOW)/$(1)/setup.tcl\#PLACEMENT "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" \
 	  $(FLOW)/$(1)/setup.tcl\#ECO \
 	  $(LAYOUT_VIEWS_$(1))

@@ -26,6 +26,40 @@ foreach corner $repair_corners {
 }
 report_layout ${stage}_initial $repair_corners $started
 
+# PARTITION CLOCK BALANCE
+# A level that holds a hardened partition balances its registers against the
+# partition's mean clock arrival once more, here on the extraction. The tree
+# stage balances on placement parasitics, which in the fifth pass's first
+# top route read the top's register tree 52 ps slower than its extraction,
+# and flat timing put the partition's registers 48 ps after the top's.
+set balance_buffers {}
+if {[info exists eco_partition_balance] && $eco_partition_balance} {
+  source $flow_dir/$level/clock_balance.tcl
+  set block [ord::get_db_block]
+  set partition_inst [$block findInst [partition_instance]]
+  foreach clock [clock_ports] {
+    set iterm [$partition_inst findITerm $clock]
+    set root [$block findInst partition_${clock}_root]
+    if {$iterm eq "NULL" || $root eq "NULL"} {
+      error "eco: no partition branch for $clock"
+    }
+    set port_net [[$block findBTerm $clock] getNet]
+    set home ""
+    foreach load [$port_net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $root} {
+        set home [[$load getInst] getLocation]
+        break
+      }
+    }
+    if {$home eq ""} {
+      error "eco: $clock has no register tree below its port"
+    }
+    lappend balance_buffers {*}[balance_partition_branch $clock $iterm $port_net $root [pin_center $iterm] $home \
+      [lindex $repair_corners 0] $balance_rounds $balance_tolerance $clock_delay_buffer ${stage}_ 0]
+  }
+  puts "eco: [llength $balance_buffers] clock delay buffers to balance the partition"
+}
+
 # VT SWAP
 # An SLVT cell has its LVT twin's footprint and pins, so a swap leaves every
 # wire, and the extraction, as it is. Each round swaps the cells whose output
@@ -82,6 +116,9 @@ set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+foreach buffer $balance_buffers {
+  dict unset before [$buffer getName]
 }
 
 # HOLD BUFFERS
@@ -239,7 +276,7 @@ dict for {name net} $slew_nets {
 }
 puts "eco: $repeaters slew repeaters, $slew_skipped nets left for their loads' hold"
 
-if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0} {
+if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0} {
   save_stage $stage
   extract_routed_parasitics $level_dir/$stage.spef $repair_corners
   report_layout $stage $repair_corners $started [list swapped_to_slvt $swapped hold_cells 0 \
@@ -388,4 +425,5 @@ save_stage $stage
 extract_routed_parasitics $level_dir/$stage.spef $repair_corners
 report_layout $stage $repair_corners $started [list drc_markers $markers antenna_rounds $rounds \
   swapped_to_slvt $swapped hold_cells $hold_inserted slew_repeaters $repeaters route_retries $retries \
+  clock_balance_buffers [llength $balance_buffers] \
   macro_clock_delays $delayed leaf_buffers_moved $relocated changed_cells [llength $changed]]

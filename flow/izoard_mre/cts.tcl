@@ -85,25 +85,7 @@ reorder_scan_chains [tcl::mathop::+ {*}[dict values $scan_chains]]
 # registers here by that much, so each round delays whichever side arrives
 # early by one buffer, the partition branch or the register tree below the
 # port.
-proc view_insertion {corner pin} {
-  set name [file rootname [partition_view $corner]]_arrival.txt
-  set file [open $name]
-  set arrivals [read $file]
-  close $file
-  if {![dict exists $arrivals $pin]} {
-    error "cts: no mean arrival for $pin in $name"
-  }
-  return [dict get $arrivals $pin]
-}
-
-proc pin_arrival {name clock corner} {
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
-}
-
-proc balance_gap {clock pin_name insertion corner} {
-  return [expr {[mean_clock_arrival $clock $corner] - [pin_arrival $pin_name $clock $corner] - $insertion}]
-}
+source $flow_dir/$level/clock_balance.tcl
 
 set ::clock_tree_built 1
 read_constraints
@@ -154,37 +136,8 @@ foreach entry $partition_pins {
     dict set insertion $corner [view_insertion $corner $pin]
   }
 
-  set balance_corner [lindex $repair_corners 0]
-  set last {}
-  for {set round 0} {$round < $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set gap [balance_gap $clock $pin_name [dict get $insertion $balance_corner] $balance_corner]
-    puts [format "clock: %s round %d, registers here %.1f ps after the partition's mean" $pin_name $round $gap]
-    if {[llength $last] && abs($gap) > abs([lindex $last 1])} {
-      remove_clock_buffer [lindex $last 0]
-      puts "clock: $pin_name overshoots, last delay buffer taken out"
-      break
-    }
-    if {abs($gap) <= $balance_tolerance} {
-      break
-    }
-    if {$gap > 0} {
-      set last [list [insert_clock_buffer [$iterm getNet] [list $iterm] $clock_delay_buffer \
-        partition_${clock}_delay_$round $location] $gap]
-      continue
-    }
-    set loads {}
-    foreach load [$port_net getITerms] {
-      if {[$load isInputSignal] && [$load getInst] ne $root} {
-        lappend loads $load
-      }
-    }
-    if {[llength $loads] == 0} {
-      error "cts: $clock has no register tree below its port to delay"
-    }
-    set last [list [insert_clock_buffer $port_net $loads $clock_delay_buffer register_${clock}_delay_$round \
-      [dict get $port_homes $clock]] $gap]
-  }
+  balance_partition_branch $clock $iterm $port_net $root $location [dict get $port_homes $clock] \
+    [lindex $repair_corners 0] $balance_rounds $balance_tolerance $clock_delay_buffer "" 1
   estimate_parasitics -placement
   foreach corner $repair_corners {
     puts [format "clock: %s at %s, view insertion %.1f ps, registers here %.1f ps after the partition's mean" \

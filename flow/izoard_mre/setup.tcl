@@ -130,6 +130,9 @@ set eco_repair 0
 # Cells on paths that miss setup on the extraction are swapped to their SLVT
 # twins, which needs no routing. A cell keeps its Vt while any of its pins
 # has less hold slack than the margin.
+# The registers here are balanced against the partition's mean clock
+# arrival again on the extraction (flow/izoard_mre/clock_balance.tcl).
+set eco_partition_balance 1
 set eco_vt_swap 1
 set eco_swap_rounds 6
 set eco_swap_hold_margin 15            ;# ps
