@@ -341,22 +341,78 @@ if {$eco_repair} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
 set changed [legalize_changed $before]
-set nets {}
+
+# NEIGHBOURS
+# A new cell that abuts a routed one can take the access points that the
+# routed cell's wires use, and the router then stops on that pin (DRT-1231;
+# in the fifth pass on scan-enable and scan-in pins beside new delay cells,
+# one or two pins an attempt). The nets of the cells that lie beside a
+# changed cell in its row, within eco_neighbour_reach, are routed again too.
+proc neighbours {changed reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $units}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+      set box [$inst getBBox]
+      dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+    }
+  }
+  set margin [expr {round($reach * $units)}]
+  set found {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin - 1}]} {$by <= [$box yMax] / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $bins $bx,$by] {
+          set other_box [$other getBBox]
+          if {$other ne $inst && [$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 &&
+              [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+            dict set found [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set beside {}
+if {[info exists eco_neighbour_reach] && [llength $changed]} {
+  set beside [neighbours $changed $eco_neighbour_reach]
+}
+# A neighbour's clock net keeps its wires, so the tree stays as extracted.
+set unique {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set unique [$net getName] $net
     }
   }
 }
+foreach inst $beside {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set unique [$net getName] $net
+    }
+  }
+}
+set nets [dict values $unique]
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] new or resized cells, [llength $nets] nets routed again"
+puts "eco: [llength $changed] new or resized cells, [llength $beside] cells beside them, [llength $nets] nets routed again"
 # Every net is routed globally again for its guide. An incremental route
 # stops on nets whose guides no longer reach their pins after the route
 # stage (GRT-0703). The top's bands hold more wire than their global-route

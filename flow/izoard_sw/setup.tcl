@@ -163,7 +163,8 @@ set eco_hold_margin 6                  ;# ps
 set eco_hold_setup_guard 20            ;# ps
 set eco_hold_cells {HB1xp67_ASAP7_75t_L 9 20 HB2xp67_ASAP7_75t_L 14 31 HB3xp67_ASAP7_75t_L 20 44
   HB4xp67_ASAP7_75t_L 27 58}
-set eco_route_retries 3
+set eco_route_retries 10
+set eco_neighbour_reach 0.3            ;# um
 set eco_slew_repeater BUFx4_ASAP7_75t_L
 set eco_slew_hold_guard 60             ;# ps
 # A macro's clock is delayed in the ECO only while its outputs keep this much
