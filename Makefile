@@ -103,10 +103,11 @@ PICTURE_INPUTS_$(TOP) := $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/f
 PICTURE_OPTIONS_$(TOP) := -rd partition_def=$(BUILD)/$(PARTITION)/final.def \
   -rd partition_boxes=$(BUILD)/$(PARTITION)/final_outlines.txt
 
-# The partition takes a second ECO pass on the first one's own extraction:
-# in the fourth pass the first left 5 setup, 7 hold and 5 slew misses,
-# mostly beside the cells that it had added.
-ECO_LAST_$(PARTITION) := eco2
+# A level may take a second ECO pass on the first one's own extraction (eco2):
+# in the fourth pass the partition's first left 5 setup, 7 hold and 5 slew
+# misses, mostly beside the cells that it had added. In the fifth pass the
+# partition's ECO routes every net again, which leaves no time for a second.
+ECO_LAST_$(PARTITION) := eco
 ECO_LAST_$(TOP) := eco
 
 define level_rules

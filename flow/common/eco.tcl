@@ -406,6 +406,11 @@ foreach inst $beside {
   }
 }
 set nets [dict values $unique]
+# A level may route every net again instead (eco_full_reroute), so that the
+# router computes every pin's access afresh.
+if {[info exists eco_full_reroute] && $eco_full_reroute && [llength $changed]} {
+  set nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+}
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -165,6 +165,11 @@ set eco_hold_cells {HB1xp67_ASAP7_75t_L 9 20 HB2xp67_ASAP7_75t_L 14 31 HB3xp67_A
   HB4xp67_ASAP7_75t_L 27 58}
 set eco_route_retries 10
 set eco_neighbour_reach 0.3            ;# um
+# In the fifth pass the incremental route of 635 delay cells and 2,876 nets
+# stopped on pins without access (DRT-1231) on scan-enable and scan-in pins
+# of registers that no change touched, and after four attempts ended at
+# 8,894 violations. The partition's ECO therefore routes every net again.
+set eco_full_reroute 1
 set eco_slew_repeater BUFx4_ASAP7_75t_L
 set eco_slew_hold_guard 60             ;# ps
 # A macro's clock is delayed in the ECO only while its outputs keep this much
