@@ -267,6 +267,10 @@ abstract: $(PARTITION_LEF) $(PARTITION_VIEWS)
 # PARTITION VIEWS FOR LAYOUT
 # The same script writes the views from a later stage, with the clocks
 # propagated: the top's tree and routing use them, and so does sign-off.
+# The top is built with the LEF written at placement. The LEF written again
+# from the later stage must match it but for the SLVT implant obstructions,
+# which appear once repair has used SLVT cells and which no top-level route
+# or check reads.
 $(BUILD)/$(PARTITION)/stamps/views: $(BUILD)/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb $(CELL_LIBS) FORCE
 	@$(STAMP) $@ $< $(ABSTRACT_SDC) $(wildcard $(FLOW)/$(PARTITION)/*.sdc) $(FLOW)/common/abstract.tcl $(LAYOUT_TCL) \
 	  SOURCE=$(PARTITION_VIEW_STAGE)
@@ -274,7 +278,8 @@ $(BUILD)/$(PARTITION)/stamps/views: $(BUILD)/$(PARTITION)/$(PARTITION_VIEW_STAGE
 $(PARTITION_VIEW_DIR)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/stamps/views
 	$(call RUN_STAGE,$(PARTITION),views_lef,$(FLOW)/common/abstract.tcl,CORNER=none \
 	  ABSTRACT_SOURCE=$(PARTITION_VIEW_STAGE) ABSTRACT_DIR=$(PARTITION_VIEW_DIR))
-	cmp $@ $(PARTITION_LEF)
+	sed '/LAYER SLVT[NP] ;/{N;d}' $(PARTITION_LEF) > $@.placed
+	sed '/LAYER SLVT[NP] ;/{N;d}' $@ | cmp - $@.placed
 
 $(PARTITION_VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/stamps/views
 	$(call RUN_STAGE,$(PARTITION),views_$*,$(FLOW)/common/abstract.tcl,CORNER=$* SDC_FILE=$(ABSTRACT_SDC) \

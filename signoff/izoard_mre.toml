@@ -47,7 +47,8 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "izoard_sw"
-lef = "$partition_views/izoard_sw.lef"
+# The LEF that the top is built with, written at the partition's placement.
+lef = "build/izoard_sw/abstract/izoard_sw.lef"
 gds = "build/izoard_sw/final.gds"
 lib = { slow = "$partition_views/izoard_sw_slow.lib", typical = "$partition_views/izoard_sw_typical.lib", fast = "$partition_views/izoard_sw_fast.lib" }
 
