@@ -209,7 +209,8 @@ Second reading
 
 A second reading of the plan found five more cases. The fixes of cases 1,
 2, 4 and 5 are in the RTL and the interface specification, and case 3 is
-handled by the sign-off command in the top's power analysis.
+handled by the sign-off command in the top's power analysis, as the fifth
+pass's run record shows.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +254,9 @@ handled by the sign-off command in the top's power analysis.
        of its own sign-off run by default, so the top's analysis carries
        the partition's workload current on VDD_SW.
      - The sign-off IR check at the top.
-     - fixed: in the second pass the top's run began after the
-       partition's and carries its 78.7 mW on VDD_SW (5.36% drop, open in
-       signoff/pending); in the first pass the runs overlapped and gave
+     - fixed: in the fifth pass the top's VDD_SW analysis draws 79.6 mW,
+       the partition's own sign-off power (runs/signoff-5.rst), for a
+       drop of 0.69%; in the first pass the runs overlapped and gave
        ``u_sw`` 0 W, so they must go in order, as ``make signoff`` runs them
    * - 4
      - The idle status leaves out the mirror ports. With a receiver's

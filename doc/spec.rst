@@ -950,6 +950,13 @@ Predicted drop
   level is held against its share: 2.0% at the top and 0.4% in the
   partition, at the workload.
 
+  Sign-off's ir check on the fifth pass's final layouts (runs/signoff-5.rst)
+  gives the top VDD 1.19%, VDD_SW 0.69% and VSS 2.04%, the last at the
+  partition's centre line described below, and the partition VDD_SW 0.62%
+  and VSS 0.53%, so the partition's 0.4% share is not met yet. Its peaks
+  lie at clock buffers, the punt FIFO's read-clock buffer by the north edge
+  and a branch buffer of the clk tree.
+
   The estimate and sign-off both draw the hardened partition's whole
   current at one instance, and the solver sinks it along the line through
   the partition's centre (y = 172 um), where the largest currents appear

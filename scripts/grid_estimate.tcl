@@ -20,7 +20,25 @@ set net_name $::env(NET)
 set half [expr {[info exists ::env(SOURCE_UM)] ? $::env(SOURCE_UM) : 0.8}]
 
 read_lefs
-read_libraries typical
+# The partition's view written at placement gives its clock pin the load of
+# every register clock pin inside, which the top's clock root would then
+# drive at full rate. Once the views of a later stage exist, they are read
+# instead, as the layout stages from the tree on read them.
+suppress_message STA 1212
+foreach library [cell_libraries typical] {
+  read_liberty $library
+}
+foreach macro $::macro_masters {
+  read_liberty $::env(VIEW_DIR)/$macro.lib
+}
+if {$level ne $partition} {
+  set view $build_dir/$partition/views/${partition}_typical.lib
+  if {![file exists $view]} {
+    set view $build_dir/$partition/abstract/${partition}_typical.lib
+  }
+  read_liberty $view
+  puts "grid-estimate: partition timing view $view"
+}
 read_db $::env(ODB)
 if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
   set ::clock_tree_built 0
