@@ -330,3 +330,83 @@ this file.
      -
      - 0
      - 2,122; signoff-4.rst
+   * - signoff-5
+     - 27846af
+     - izoard_sw
+     - clock tree
+     - +4.9
+     - 0
+     - -0.0 (FF)
+     -
+     -
+     - 15,430; signoff-5.rst
+   * - signoff-5
+     - 27846af
+     - izoard_sw
+     - global route (calibrated RC)
+     - +15.5
+     - 0
+     - +1.7 (FF)
+     - 0
+     -
+     - 15,504; signoff-5.rst
+   * - signoff-5
+     - 27846af
+     - izoard_sw
+     - detailed route
+     - +10.8
+     - 0
+     - -20.0 (SS)
+     -
+     - 0
+     - 15,504; signoff-5.rst
+   * - signoff-5
+     - 802f055
+     - izoard_sw
+     - ECO (635 delay cells, every net routed again)
+     - -6.7
+     - -7
+     - -12.2 (FF)
+     -
+     - 0
+     - 15,542; signoff-5.rst
+   * - signoff-5
+     - 802f055
+     - izoard_mre
+     - clock tree
+     - -6.9
+     - -53
+     - -3.2 (FF)
+     -
+     -
+     - signoff-5.rst
+   * - signoff-5
+     - 802f055
+     - izoard_mre
+     - global route
+     - 0.0
+     - 0
+     - -27.9 (FF)
+     - 0
+     -
+     - signoff-5.rst
+   * - signoff-5
+     - 802f055
+     - izoard_mre
+     - detailed route
+     - -7.7
+     - -10
+     - -5.3 (FF)
+     -
+     - 0
+     - signoff-5.rst
+   * - signoff-5
+     - 802f055
+     - izoard_mre
+     - ECO (3 clock delay buffers, 27 SLVT, 106 delay cells)
+     - -1.6
+     - -7
+     - +5.4 (FF)
+     -
+     -
+     - 2,138; signoff-5.rst
