@@ -128,7 +128,13 @@ top's hand-off views (`make handoff`: GDS, LEF, Liberty at three corners,
 netlists, SPEF and each mode's SDC, in `build/handoff/`). The layout
 stages are `synth`, `place`, `stitch`, `cts`, `groute`, `route`, `eco` and
 `final`, each a target of its own that saves a database in
-`build/LEVEL/`. Other targets: `make views` (the SRAM power views), `make
-abstract`, `make partition-views`, `make bumps`, and `make model` (the two
-Murphi models, about four minutes, outside CI). `build/` holds every
+`build/LEVEL/`; a level may take a second ECO pass (`eco2`), which this
+pass does not use. Other targets: `make views` (the SRAM power views),
+`make abstract`, `make partition-views`, `make bumps`, `make
+grid-estimate` (the static drop of one supply at the top's placement, an
+estimate for comparing grids), and `make model` (the two Murphi models,
+about four minutes, outside CI). Among the checks, `make check-ir-spread`
+stands in for sign-off's ir check at the top, which draws the hardened
+partition's whole current along its centre line: it spreads that current
+over the partition's via arrays (an estimate). `build/` holds every
 result and is never committed.
