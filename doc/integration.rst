@@ -15,9 +15,11 @@ the specification. These notes say what the chip top must provide, what it
 receives, and how the views were checked.
 
 Every figure below names the run that made it. The figures marked
-"pass 4" come from the fourth layout pass (top ``final.odb`` af7af832,
-partition ``final.odb`` f1b9d18e, sign-off reports of that pass) and will
-be replaced by the figures of the final run. Where a generated report
+"pass 5" come from the fifth layout pass: ``make handoff`` on commit
+ae228f8, with the top's ``final.odb`` 35f458b94fe1 and the partition's
+3c1c1e95c5bf (layout of commit 802f055) and the sign-off reports of that
+pass (runs/signoff-5.rst). Figures still marked "pass 4" come from the
+fourth pass (outline 167 x 334 um) and were not measured again. Where a generated report
 holds a figure, the report is named, and the report of the final run is
 the reference.
 
@@ -82,7 +84,7 @@ Pin map
 
 Signal pins are on M4 (west and east edges) and M5 (north and south
 edges), 0.084 um deep from the edge. The table is ``reports/pins.txt`` of
-pass 4 (outline 167 x 334 um). Positions are the pin centres along the
+pass 5 (outline 172 x 344 um). Positions are the pin centres along the
 edge, from the south-west corner. Pins of an interface are placed by the
 pin placer inside their group's span, so their order inside the span is
 not the bit order, and the chip top must connect by name.
@@ -96,49 +98,49 @@ not the bit order, and the chip top must connect by name.
      - side
      - layer
      - pitch
-     - span along the edge (pass 4)
+     - span along the edge (pass 5)
    * - tap lane 0
      - 325
      - west
      - M4
      - 0.096 um
-     - y 167.1 to 198.2 um
+     - y 172.0 to 203.1 um
    * - tap lane 1
      - 325
      - west
      - M4
      - 0.096 um
-     - y 135.9 to 167.0 um
+     - y 140.8 to 171.9 um
    * - mirror channel 0
      - 260
      - east
      - M4
      - 0.096 um
-     - y 223.8 to 248.7 um
+     - y 230.5 to 255.4 um
    * - mirror channel 1
      - 260
      - east
      - M4
      - 0.096 um
-     - y 148.6 to 175.0 um
+     - y 165.4 to 190.3 um
    * - mirror channel 2
      - 260
      - east
      - M4
      - 0.096 um
-     - y 85.3 to 110.1 um
+     - y 88.6 to 113.5 um
    * - punt channel
      - 260
      - north
      - M5
      - 0.096 um
-     - x 68.9 to 93.8 um
+     - x 73.9 to 98.8 um
    * - ``host_clk``, ``host_rst_n``
      - 2
      - north
      - M5
      - 0.096 um
-     - x 100.2 to 100.3 um
+     - x 105.1 to 105.2 um
    * - ``clk``
      - 1
      - south
@@ -150,19 +152,19 @@ not the bit order, and the chip top must connect by name.
      - south
      - M5
      -
-     - x 83.4 um
+     - x 85.9 um
    * - ``pwr_iso_en``, ``pwr_sw_rst_n``
      - 2
      - south
      - M5
      - 0.576 um
-     - x 84.1 to 84.7 um
+     - x 86.6 to 87.2 um
    * - scan (``scan_in``, ``scan_out``, ``scan_en``)
      - 45
      - south
      - M5
      - 0.096 um
-     - x 2.0 to 84.8 um
+     - x 2.0 to 87.3 um
 
 Clocks
 ------
@@ -196,9 +198,11 @@ Insertion delay
 Port budgets count from the mean clock arrival at the block's registers,
 so the chip top's tree must reach ``clk`` and ``host_clk`` early by the
 mean insertion delay below at each corner. The table is
-``izoard_mre_func_clocks.csv`` of pass 4, the register arrivals of the top
-level with the partition timed by its views. The sign-off run of pass 4
-measured the same means (429.1, 335.8 and 282.5 ps for ``clk``).
+``izoard_mre_func_clocks.csv`` of pass 5, the register arrivals of the top
+level with the partition timed by its views. The sign-off run of pass 5
+measured the same means (453.5, 349.6 and 289.8 ps for ``clk``). In flat
+timing of both levels the partition's registers lie within 2 ps (SS) and
+5 ps (FF) of these means in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -212,48 +216,48 @@ measured the same means (429.1, 335.8 and 282.5 ps for ``clk``).
      - registers
    * - ``clk``
      - SS
-     - 429.1 ps
-     - 415.1 ps
-     - 453.3 ps
+     - 453.5 ps
+     - 438.2 ps
+     - 475.7 ps
      - 3,254
    * - ``clk``
      - TT
-     - 335.8 ps
-     - 320.8 ps
-     - 359.2 ps
+     - 349.6 ps
+     - 334.2 ps
+     - 373.1 ps
      - 3,254
    * - ``clk``
      - FF
-     - 282.5 ps
-     - 266.3 ps
-     - 306.0 ps
+     - 289.8 ps
+     - 273.9 ps
+     - 314.6 ps
      - 3,254
    * - ``host_clk``
      - SS
-     - 194.8 ps
-     - 194.8 ps
+     - 194.7 ps
+     - 194.7 ps
      - 194.8 ps
      - 2
    * - ``host_clk``
      - TT
      - 144.1 ps
      - 144.1 ps
-     - 144.1 ps
+     - 144.2 ps
      - 2
    * - ``host_clk``
      - FF
+     - 114.5 ps
      - 114.4 ps
-     - 114.4 ps
-     - 114.4 ps
+     - 114.5 ps
      - 2
 
 Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 the Liberty views do not give this insertion delay. ``write_timing_model``
 measures them to the block's macro and partition clock pins, which the
-top's tree reaches first, and gives 23.5 to 26.1 ps at SS, 19.5 to
-20.7 ps at TT and 17.2 to 17.8 ps at FF for ``clk`` (pass 4). A chip
-clock tree that balances on these arcs must be given the means above
-instead.
+top's tree reaches first, and to the latest register, and gives for
+``clk`` a minimum of 25.3, 21.0 and 18.6 ps and a maximum of 515.8,
+400.3 and 334.6 ps at SS, TT and FF (pass 5). A chip clock tree that
+balances on these arcs must be given the means above instead.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -406,32 +410,33 @@ Power
 
    * - supply
      - state
-     - current at the workload (pass 4, TT, 0.7 V)
+     - current at the workload (pass 5, TT, 0.7 V)
      - use
    * - VDD
      - always on
-     - about 20 mA (13.9 mW)
+     - about 20 mA (13.7 mW)
      - the top level, with the tap lanes, samplers, session macros,
        configuration, isolation control and clamps
    * - VDD_SW
      - switched by the board regulator
-     - about 113 mA (79.0 mW)
+     - about 114 mA (79.6 mW)
      - the partition, at the same voltage as VDD
    * - VSS
      - always on
-     - about 132 mA
+     - about 133 mA
      - shared by both and joined in metal inside the block
 
 The currents are the sign-off power of the workload run (``+test=workload``,
 mode ``func``, TT) divided by 0.7 V. VDD_SW is the partition's own run
-(79.02 mW). VDD is the top's run (92.6 mW) less the partition's
-78.7 mW drawn at its pins, and rests on the typical-only session macros,
-so it is an estimate. Both rails are at the same voltage, so there are no
+(79.58 mW), which the top's IR analysis draws on VDD_SW. VDD is the
+top's run (93.28 mW) less the partition's 79.58 mW, and rests on the
+typical-only session macros, so it is an estimate; the SRAM views keep
+their Liberty leakage, so every figure here errs high. Both rails are at the same voltage, so there are no
 level shifters.
 
 The power of the always-on domain in ``iso`` mode, with VDD_SW off, has
 not been analysed, since no run gives the activity of that mode. It is at
-most the 13.9 mW above, which includes the clamps and the tap lanes at the
+most the 13.7 mW above, which includes the clamps and the tap lanes at the
 workload, and lower by the activity of the clamped channels.
 
 Bumps and static IR drop
@@ -439,9 +444,9 @@ Bumps and static IR drop
 
 The chip top must connect a bump of the right net at every site of
 ``izoard_mre_bumps.csv``. The sites lie on a 40 um grid from (20, 20) um,
-VSS and a supply alternating in each column: 16 VSS, 8 VDD in the west-most
-and east-most supply columns (x = 20 and 140 um), and 8 VDD_SW in the
-columns over the partition (x = 60 and 100 um). Each site lies on an M9
+VSS and a supply alternating in each column: 16 VSS, 4 VDD in the west
+column (x = 20 um) and 12 VDD_SW over the partition (x = 60, 100 and
+140 um). Each site lies on an M9
 supply pin of its net in the LEF, with the 16 um pad fully on the strap,
 as ``reports/pins.txt`` checks.
 
@@ -456,8 +461,13 @@ levels add, so the 2.4% is shared:
 - the partition holds 0.4% from its pins through its own ring and straps
   to its cells (2.8 mV at TT)
 
-The drop of the package and the chip's bump layer is outside this budget
-and is the chip top's own.
+In pass 5 sign-off reads the top VDD 1.19%, VDD_SW 0.69% and VSS 2.04%,
+the last where the check draws the partition's whole current along its
+centre line, and the partition VDD_SW 0.62% and VSS 0.53%. With the
+partition's current spread over its via arrays (``make
+check-ir-spread``, an estimate) the top reads VDD 1.19%, VDD_SW 1.04% and
+VSS 1.04%. The drop of the package and the chip's bump layer is outside
+this budget and is the chip top's own.
 
 Power intent
 ------------
@@ -468,7 +478,7 @@ isolation strategy on the partition's outputs. Its supply ports match the
 LEF, and ``u_sw`` is the partition's instance in the netlist. It does not
 match the netlist in its clamp cells: synthesis mapped the clamps to
 NOR2x1 cells with an inverted data input (1,037), AND2x2 (17) and AND3x1
-(1), where the intent names AND2x2, AND2x4 and AND2x6 (pass 4). The
+(1), where the intent names AND2x2, AND2x4 and AND2x6 (pass 5). The
 clamps are enabled by the registered copies of ``pwr_iso_en`` through
 buffer trees, which the intent states, and ``pwr_iso_en`` stays the
 strategy's logical signal. The hand-off UPF is therefore generated by
@@ -491,17 +501,21 @@ gives the difference at the worst port of each interface, and
 shows the read-back failing on a truncated Liberty view
 (``tests/cases/handoff_truncated.lib``).
 
-In pass 4 (``func`` only, ``readback.txt`` of that pass) the abstract
-agrees with flat timing within 6 ps for output setup at every interface.
-It is optimistic for inputs by 21 to 34 ps in setup and 26 to 42 ps in
-hold (tap lanes 21.2 and 23.7 ps in setup at SS, where flat timing gives
--2.6 and -5.1 ps and the abstract 18.6 and 18.5 ps), and for punt output
-hold by 44 ps. It is pessimistic for the other outputs' hold by up to
-42 ps. Until the views are rebuilt so that these agree, the chip top must
-not take input slack from the Liberty views, and must time the tap and
-mirror ports flat. The reset paths (``rst_n``, ``host_rst_n``) are bounded
-by a maximum delay that the abstract does not reproduce (166 and 388 ps
-apart), so they are checked flat only.
+In pass 5 (``readback.txt``, every mode; the difference is abstract
+slack less flat slack at the worst port of each interface) the abstract
+agrees with flat timing within 8 ps for output setup at every interface
+(mirror 2.8 to 3.6 ps, punt 7.1 ps, tap decisions 2.1 and 2.7 ps). It is
+optimistic for inputs by 10 to 33 ps in setup (tap lanes 21.0 and 24.7 ps,
+mirror ready 12.5 to 23.2 ps, punt ready 10.3 ps, sequencer 24.4 ps, scan
+32.6 ps) and by 21
+to 49 ps in hold, and for output hold by 24 and 64 ps on the mirror 1 and
+punt channels; it is pessimistic for the other outputs' hold by 35 to
+49 ps. 25 of the 32 interface checks differ by more than 10 ps. Until the
+views are rebuilt so that these agree, the chip top must not take input
+slack from the Liberty views, and must time the tap and mirror ports
+flat. The reset paths (``rst_n``, ``host_rst_n``) are bounded by a maximum
+delay that the abstract does not reproduce (425 and 177 ps apart), so they
+are checked flat only.
 
 The Liberty views are written under the layout's constraints, in which
 ``scan_en`` and ``pwr_iso_en`` are free, so the abstract times the scan
@@ -512,9 +526,8 @@ and are listed apart.
 What is not signed off
 ----------------------
 
-Pass 4 is not signed off at either level. These are the open items of its
-sign-off reports, with their figures. The top's DRC and electrical checks
-are met, and failed in that run only on stale pending rows.
+Pass 5 is not signed off at either level. These are the open items of its
+sign-off reports (runs/signoff-5.rst), with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -522,26 +535,29 @@ are met, and failed in that run only on stale pending rows.
 
    * - level
      - check
-     - pass 4
+     - pass 5
    * - top
-     - setup at SS in ``func`` and ``iso``
-     - -4.5 ps, 6 of 7,372 endpoints, from ``tap1_valid``
+     - hold at FF
+     - -0.2 ps, 3 of 7,370 endpoints, ``tap0_data[77]``
+   * - top
+     - slew at SS
+     - 1 pin at 322.1 ps against 320 ps
    * - top
      - static IR drop
-     - VDD 3.41%, VSS 3.09%, VDD_SW 6.55% at ``u_sw``, against 2.0%
+     - VSS 2.04% at ``u_sw``'s centre line against 2.0%, a limit of the
+       check (the project's spread estimate gives 1.04%)
    * - partition
      - setup at SS
-     - -6.4 ps, 5 of 51,292 endpoints, in the punt FIFO's stage gate
+     - -6.7 ps, 2 of 51,432 endpoints, write port into bank 3
    * - partition
      - hold at FF
-     - -2.3 ps, 7 endpoints, mirror port 0 skid to output registers
+     - -9.3 ps, 11 endpoints, write-lane scan inputs
    * - partition
-     - slew, port skew and clock slew
-     - 5 slew pins at SS, port skew 91 ps against 47 ps at SS, clock slew
-       206 ps against 60 ps at TT (47 pins)
+     - slew at SS
+     - 25 pins, worst 341 ps
    * - partition
      - static IR drop
-     - VDD_SW 0.81%, VSS 0.93%, against 0.4%
+     - VDD_SW 0.62%, VSS 0.53%, against 0.4%
    * - both
      - power in ``iso`` mode
      - not analysed
