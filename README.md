@@ -81,11 +81,11 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-5, 802f055 and b5b31cd | met |
 | hold at SS and FF, 8 ps uncertainty | sign-off: partition -9.3 ps at FF (11 of 51,416 endpoints, a write-lane data register into its neighbour's scan input), -2.1 ps at TT; top -0.2 ps at FF (3 tap inputs) | signoff-5, 802f055 and b5b31cd | open (signoff/pending) |
 | modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions, clocks and corners pass at both | signoff-5, 802f055 and b5b31cd | open: slack, electrical and IR at both levels (signoff/pending) |
-| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC, met after placement | place-2, 88d8fe2 | open: sign-off timing |
+| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off at the top meets setup on every port and misses hold by 0.2 ps on 3 tap inputs at FF; flat timing meets setup at the tap inputs | signoff-5, b5b31cd; make check-flat-timing, 802f055 | open (signoff/pending) |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
-| about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,179 synthesized (66,357 partition, 11,822 top) at depth 16 | sizing, fc12711 | depth 16 is the accepted depth nearest the estimate |
+| about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,188 synthesized (66,366 partition, 11,822 top) at depth 16 | signoff-5, 802f055 (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
 | outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.5% of its core, the partition 62.7% of its own | signoff-5 and make check-utilization, 802f055 | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
 | signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels (0 router markers in the final databases) | signoff-5, 802f055 and b5b31cd | closed |
