@@ -45,8 +45,9 @@ the same layout with the sign-off configuration of b5b31cd.
 
 - Partition: `SIGNOFF FAIL izoard_sw`, only because its pending row for
   clocks no longer failed (port skew 46 ps against 47, clock slew 59 ps
-  against 60, in the fourth pass 91 and 206 ps); the row is removed.
-  Open: setup -6.7 ps at SS on 2 endpoints, hold -9.3 ps at FF on 11,
+  against 60, in the fourth pass 91 and 206 ps); the row is removed, and
+  a second whole run on the same layout, not recorded, ended `SIGNOFF
+  OPEN izoard_sw`. Open: setup -6.7 ps at SS on 2 endpoints, hold -9.3 ps at FF on 11,
   25 slew pins up to 341 ps at SS, IR drop VDD_SW 0.62% and VSS 0.53%
   against its 0.4% (0.81% and 0.93% before). DRC, LVS, routing,
   equivalence, gate-level runs, mutants, coverage, power, clocks and
@@ -68,6 +69,14 @@ registers that no change touched, and after four attempts ended at 8,894
 violations. Routing everything again moved the slack that the ECO had
 fixed, so the partition ends with the setup, hold and slew misses above.
 A second ECO pass on the full route's extraction is the next step.
+
+Flat timing over both levels (`make check-flat-timing`) now also compares
+the two levels' mean register clock arrival: 1.8 ps apart at SS and 4.9 ps
+at FF in func and iso, after the top's ECO balanced its tree on the
+extraction (48.3 ps apart before). Its worst paths are the partition's
+own. `make handoff` wrote the hand-off views of this pass and read them
+back against flat timing (doc/integration.rst); the Liberty views are
+still optimistic for inputs by 10 to 33 ps in setup.
 
 ## Targets and results
 
