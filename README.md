@@ -104,7 +104,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | flat timing over both levels in every mode and corner | func and iso: setup -6.7 ps at SS and hold -9.3 ps at FF, both the partition's own paths; the tap inputs meet setup (the fourth pass's -54.7 ps is gone); the two levels' mean clk arrival 1.8 ps apart at SS and 4.9 ps at FF (limit 10); shift: setup met, hold -5.7 ps at FF inside the partition, mean clk arrival 6.3 ps apart at SS and 11.4 ps at FF (over the limit) | make check-flat-timing, 802f055 | open (signoff/pending) |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, 802f055 | met |
-| scan chains within one domain, at most 1,500 flops | 17 x 1,408 to 1,410 and 1 x 538 in the partition, 4 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, 802f055 | met |
+| scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, 802f055 | met |
 | RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff-5, 802f055 and b5b31cd | met; in CI (make signoff-coverage) |
 | mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | signoff-5, 802f055 and b5b31cd | met |
 
