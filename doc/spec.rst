@@ -719,7 +719,10 @@ balanced north and south taps. In the fifth pass's tree (stage report of
 the partition's clock tree) three leaves were repaired, from 64.0, 61.5
 and 72.4 ps late to 1.9, 9.3 and 13.4 ps early, and the registers' mean
 arrival is 408.0 ps at SS and 263.0 ps at FF on ``clk``, 196.7 and
-115.5 ps on ``host_clk``, at placement parasitics.
+115.5 ps on ``host_clk``, at placement parasitics. At sign-off on the
+routed partition the port skew is 46 ps against the 47 ps limit and the
+clock slew 59 ps against 60 ps (runs/signoff-5.rst), against 91 and 206 ps
+in the fourth pass.
 
 Outline
 ~~~~~~~
@@ -764,7 +767,8 @@ pass.
        partition at 67% (fourth pass)
    * - 172 x 344
      - ebe30a7
-     - fixed at RTL freeze
+     - fixed at RTL freeze; the routed engine at 52.5%, the partition at
+       62.7% of its own core (fifth pass)
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -34,9 +34,9 @@ set clock_layers {M4 M7}
 set channel_limit 12.0                 ;# widest gap that still counts as a shared pin channel
 set macro_facing {fakeram_256x128 channel fakeregfile_64x64 channel}
 
-# The partition's region follows from the engine's outline at 53%. Its
-# 15,400 um2 of placed cells and 12,172 um2 of macros fill about 62% of
-# this core, and the limit leaves a point above that.
+# The partition's region follows from the frozen outline of the engine.
+# Its cells and macros fill 58% of this core at placement and 62.7% once
+# routed (fifth pass).
 set utilization_limit 0.63
 
 # Pin sides follow the neighbours at the top: lanes and configuration west
