@@ -32,11 +32,12 @@ Changes
   on the extraction, before its swaps and hold cells.
 - RTL (27846af). The partition's unused ``sw_idle`` port is removed.
 
-The partition's first ECO stage started before commit 88b5fef added the
+The partition's first ECO attempt started before commit 88b5fef added the
 top's clock balance to flow/common/eco.tcl. The addition does nothing at a
-level without ``eco_partition_balance``, so the stage was not run again:
-its stamp was rewritten for the new script instead. A build from an empty
-folder runs it with the new script.
+level without ``eco_partition_balance``, so the attempt was let run and
+its stamp rewritten for the new script. That attempt failed in its route
+(below), and the ECO that made the final layout ran on the committed
+scripts of 802f055.
 
 Trial of the top
 ----------------
