@@ -291,3 +291,27 @@ case, ``tests/cases/flat_arrival_skew.sdc`` (the partition's clock cells
 derated by 30%), on the final netlists and merged extraction: the
 partition's mean clk arrival read 90.2 ps after the top's at SS and
 57.7 ps at FF, and the check failed on both.
+
+``make -k checks`` on the final netlists and databases: scan shift passes
+through all 22 chains (27,716 flops, 4,262 shift cycles), the four-state
+reset check passes (17 control outputs known at 8,193 samples), the
+isolation check passes (every clamped output low at 1,692 samples with
+each ``u_sw`` output forced unknown, 300 decisions as predicted),
+utilization and Vt share pass, ``check-ir-spread`` passes (estimate), and
+flat timing fails as given above.
+
+Next
+----
+
+- A second ECO pass on the full route's extraction (``eco2`` is in the
+  flow and unused this pass), with a hold margin that covers the 20 ps
+  that hold lost from global route to extraction, so that one full route
+  is enough.
+- Hold and slew fixed before routing: the hold loss is not in the
+  calibrated estimate.
+- The partition's IR peaks are clock buffers (the punt FIFO's read clock
+  by the north edge, a branch buffer of the clk tree) and the north strip
+  beyond the last row of bumps.
+- A trunk for ``clk`` from the south pin with balanced taps north and
+  south, and the shift-mode arrival (11.4 ps apart at FF).
+- The Liberty hand-off views' input optimism (10 to 33 ps in setup).
