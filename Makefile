@@ -103,12 +103,14 @@ PICTURE_INPUTS_$(TOP) := $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/f
 PICTURE_OPTIONS_$(TOP) := -rd partition_def=$(BUILD)/$(PARTITION)/final.def \
   -rd partition_boxes=$(BUILD)/$(PARTITION)/final_outlines.txt
 
-# A level may take a second ECO pass on the first one's own extraction (eco2):
+# Each level takes a second ECO pass on the first one's own extraction (eco2):
 # in the fourth pass the partition's first left 5 setup, 7 hold and 5 slew
-# misses, mostly beside the cells that it had added. In the fifth pass the
-# partition's ECO routes every net again, which leaves no time for a second.
-ECO_LAST_$(PARTITION) := eco
-ECO_LAST_$(TOP) := eco
+# misses, mostly beside the cells that it had added, and in the fifth its
+# route of every net moved the slack that its delay cells had fixed (setup
+# -6.7 ps, hold -9.3 ps, 25 slew pins); the top's left 3 hold endpoints at
+# -0.2 ps and one slew pin.
+ECO_LAST_$(PARTITION) := eco2
+ECO_LAST_$(TOP) := eco2
 
 define level_rules
 $(BUILD)/$(1)/stamps/synth: $(call cell_libs,slow,LVT) $(VIEWS) $(SYNTH_EXTRA_$(1)) FORCE
@@ -204,7 +206,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco
 	$(call RUN_STAGE,$(1),eco,$(FLOW)/common/eco.tcl,,$(LAYOUT_THREADS))
 
 $(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/eco.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
-	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) \
+	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) $(BALANCE_TCL_$(1)) \
 	  $(FLOW)/$(1)/setup.tcl\#PLACEMENT "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" \
 	  $(FLOW)/$(1)/setup.tcl\#ECO $(LAYOUT_VIEWS_$(1)) ECO_SOURCE=eco
 

@@ -407,8 +407,13 @@ foreach inst $beside {
 }
 set nets [dict values $unique]
 # A level may route every net again instead (eco_full_reroute), so that the
-# router computes every pin's access afresh.
-if {[info exists eco_full_reroute] && $eco_full_reroute && [llength $changed]} {
+# router computes every pin's access afresh; a second pass sets its own
+# choice (eco2_full_reroute), since it changes far fewer cells.
+set full_reroute [expr {[info exists eco_full_reroute] && $eco_full_reroute}]
+if {$stage eq "eco2" && [info exists eco2_full_reroute]} {
+  set full_reroute $eco2_full_reroute
+}
+if {$full_reroute && [llength $changed]} {
   set nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
 }
 foreach net $nets {
@@ -429,6 +434,16 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 50 -allow_congestion
 
 # DETAILED ROUTE
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $markers
+}
+
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that kept its wires. That net's wires are taken out too, and the route
 # runs again, at most eco_route_retries times.
@@ -437,14 +452,35 @@ proc eco_detailed_route {retries} {
     set log $::report_dir/${::stage}_route_$attempt.log
     set command [list detailed_route -output_drc $::report_dir/${::stage}_drc.rpt \
       -droute_end_iter $::route_iterations -verbose 1]
-    if {![catch {tee -file $log $command} message]} {
-      return $attempt
+    set failed [catch {tee -file $log $command} message]
+    set fallback [expr {!$::full_reroute && [info exists ::eco_fallback_full] && $::eco_fallback_full}]
+    if {!$failed} {
+      set markers [drc_markers $::report_dir/${::stage}_drc.rpt]
+      if {$markers == 0 || !$fallback} {
+        return $attempt
+      }
+      set message "$markers violations left"
+    } else {
+      set file [open $log]
+      set text [read $file]
+      close $file
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
     }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt >= $retries || ![llength $pins]} {
+    if {!$failed || $attempt >= $retries || ![llength $pins]} {
+      if {$fallback} {
+        # An incremental route that stops or ends with violations is given
+        # up, and every net is routed again, as with eco_full_reroute.
+        puts "eco: incremental route ended ($message); every net routed again"
+        set ::full_reroute 1
+        foreach net [[ord::get_db_block] getNets] {
+          if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        global_route -congestion_iterations 50 -allow_congestion
+        set attempt -1
+        continue
+      }
       error "eco: detailed route stopped: $message"
     }
     foreach {match name} $pins {
@@ -475,12 +511,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set markers 0
-if {[file exists $report_dir/${stage}_drc.rpt]} {
-  set file [open $report_dir/${stage}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
+set markers [drc_markers $report_dir/${stage}_drc.rpt]
 save_stage $stage
 
 extract_routed_parasitics $level_dir/$stage.spef $repair_corners

@@ -55,7 +55,14 @@ if {[info exists groute_setup_margin]} {
   set route_setup_margin $groute_setup_margin
 }
 repair_timing -setup -setup_margin $route_setup_margin
+# A level may ask for more hold margin here as well (groute_hold_margin):
+# the extraction reads short paths faster than the global route.
+set tree_hold_margin $hold_margin
+if {[info exists groute_hold_margin]} {
+  set hold_margin $groute_hold_margin
+}
 hold_repair
+set hold_margin $tree_hold_margin
 global_route -start_incremental
 detailed_placement
 route_or_stop groute_congestion_timing.rpt -end_incremental

@@ -55,8 +55,15 @@ set pin_groups {
 set power_net VDD_SW
 set ground_net VSS
 set rail_pitch 0.54
-set strap_m5 {0.12 0.072 2.7 0.3}     ;# width spacing pitch offset
-set strap_m6 {0.288 0.096 5.4 0.513}
+# M5 at 1.35 um and M6 at 2.7 um, half the fifth pass's pitches: on that
+# pass's tree database the grid estimate put the drop at clock buffers
+# (4.2 mV at the punt FIFO's clock buffer by the north edge) in the rail
+# span between M5 straps; it gave VDD_SW 0.60% and VSS 0.48% as then built
+# (sign-off then read 0.62% and 0.53%), 0.39% and 0.34% with M5 halved,
+# 0.59% and 0.40% with M5 at 0.216 um instead, and 0.30% and 0.27% with M5
+# and M6 halved (runs/signoff-6.rst).
+set strap_m5 {0.12 0.072 1.35 0.3}    ;# width spacing pitch offset
+set strap_m6 {0.288 0.096 2.7 0.513}
 set strap_m7 {0.544 0.2 10.8 2.0}
 set ring {0.544 0.2 0.4}               ;# width spacing core offset, on M6 and M7
 set via67_cut_pitch 0.078
@@ -121,6 +128,11 @@ set groute_setup_margin 40             ;# ps
 # corner, worst 654 ps at the bank data registers behind the write port, so
 # slew and load are repaired 20% and 10% under their limits here.
 set groute_design_margins {20 10}     ;# percent: slew, load
+# Hold lost 20 ps from the global route to the extraction in the fifth pass
+# (+1.7 to -19.9 ps at the fast corner), and the ECO then needed 635 delay
+# cells, which took a route of every net. Hold repair here therefore aims
+# 20 ps above the tree stage's margin.
+set groute_hold_margin 25              ;# ps
 # Layer resistance (kohm/um) and capacitance (pF/um) for the global-route
 # estimate, fitted so that its path delays match the fourth pass's sign-off
 # extraction (scripts/rc_calibration.tcl on the routed partition of commit
@@ -170,6 +182,13 @@ set eco_neighbour_reach 0.3            ;# um
 # of registers that no change touched, and after four attempts ended at
 # 8,894 violations. The partition's ECO therefore routes every net again.
 set eco_full_reroute 1
+# The full route moved the slack that the delay cells had fixed (setup
+# +10.8 to -6.7 ps, hold to -9.3 ps in the fifth pass), so a second pass
+# (eco2) judges the first one's extraction and routes only its own changes.
+# An incremental route that stops or ends with violations falls back to a
+# route of every net.
+set eco2_full_reroute 0
+set eco_fallback_full 1
 set eco_slew_repeater BUFx4_ASAP7_75t_L
 set eco_slew_hold_guard 60             ;# ps
 # A macro's clock is delayed in the ECO only while its outputs keep this much
