@@ -61,9 +61,14 @@ set rail_pitch 0.54
 # span between M5 straps; it gave VDD_SW 0.60% and VSS 0.48% as then built
 # (sign-off then read 0.62% and 0.53%), 0.39% and 0.34% with M5 halved,
 # 0.59% and 0.40% with M5 at 0.216 um instead, and 0.30% and 0.27% with M5
-# and M6 halved (runs/signoff-6.rst).
+# and M6 halved (runs/signoff-6.rst). With both halved everywhere, global
+# routing overflowed in the write port's channel west of the bank array
+# (374 in all), and with M5 alone halved as well (114); there every other
+# M5 and M6 strap is cut out again (flow/izoard_sw/grid.tcl), which routed
+# with no overflow.
 set strap_m5 {0.12 0.072 1.35 0.3}    ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 2.7 0.513}
+set thin_channel_layers {M5 M6}
 set strap_m7 {0.544 0.2 10.8 2.0}
 set ring {0.544 0.2 0.4}               ;# width spacing core offset, on M6 and M7
 set via67_cut_pitch 0.078
