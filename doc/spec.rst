@@ -937,11 +937,17 @@ Feeds into the partition
   2.5 mV on M7 alone.
 
 Partition straps
-  The partition's M5 straps are at 2.7 um pitch, half the top's, which
-  halves the rail span between M2 and M5 and doubles the via stacks down
-  to the rails. In the fourth pass the drop peaked at output and clock
-  buffers by the east edge, where the cell current meets the 28 ohm/um
-  rails and 46 ohm via stacks. M6 and M7 are unchanged.
+  The partition's M5 straps are at 1.35 um pitch and its M6 straps at
+  2.7 um, a quarter and a half of the top's. In the fourth and fifth passes
+  the drop peaked at output and clock buffers, where the cell current
+  meets the 28 ohm/um rails and 46 ohm via stacks between M5 straps; each
+  halving of the M5 pitch halves that rail span and doubles the stacks.
+  A wider M5 strap at the same pitch changed the estimate little. In the
+  write port's channel west of the bank array, where the write lanes'
+  inputs cross to the banks' pins, every other M5 and M6 strap is cut out
+  again with its vias and stacks, since the global route overflowed there
+  with the full grid. M7 is unchanged. The grid options and their
+  estimates are in runs/signoff-6.rst.
 
 Predicted drop
   The grid estimate (``make grid-estimate``, scripts/grid_estimate.tcl,

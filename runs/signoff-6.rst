@@ -1,0 +1,84 @@
+Sixth pass
+==========
+
+Both levels were rebuilt from an empty build folder with the partition's
+grid at half its M5 and M6 pitch, hold repair at the partition's global
+route aiming above the loss seen from global route to extraction, and a
+second ECO pass at both levels on the first one's extraction.
+
+Partition grid options
+----------------------
+
+The fifth pass's partition, rebuilt in this session from an empty build
+folder up to its tree stage (the same figures as that pass: setup +4.9 ps,
+hold +5.4 / -0.0 ps), was given other grids by ``scripts/grid_option.tcl``
+(the level's own grid script, run on the tree database with some settings
+changed), and each was analysed by ``scripts/grid_estimate.tcl`` with the
+sources of ``flow/izoard_sw/bumps.toml`` as 0.54 um squares on M7, the
+``func`` constraints and the tool's default activity (83.2 mW in all). The
+figures are estimates; sign-off's ir check is the judge. On the fifth
+pass's final layout sign-off read VDD_SW 0.62% (4.36 mV at the punt FIFO's
+read-clock buffer at (50.7, 324.3) um) and VSS 0.53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (width, pitch in um)
+     - VDD_SW, worst
+     - VSS, worst
+     - worst clock buffer, VDD_SW / VSS
+   * - fifth pass: M5 0.12 at 2.7, M6 0.288 at 5.4
+     - 0.60%, 4.17 mV at the punt FIFO's read-clock buffer (50.7, 324.3)
+     - 0.48%, 3.37 mV at an output buffer by the east edge (140.7, 97.7)
+     - 4.17 / 3.36 mV
+   * - M5 0.216 at 2.7
+     - 0.59%, 4.15 mV at the same buffer
+     - 0.40%
+     - 4.15 / 2.78 mV
+   * - M5 0.12 at 1.35
+     - 0.39%, 2.71 mV in an XOR cluster at (23.2, 15.4)
+     - 0.34%, 2.38 mV in the same cluster
+     - 1.97 / 2.10 mV
+   * - M5 0.12 at 1.35, M6 0.288 at 2.7, taken
+     - 0.30%, 2.07 mV in the same cluster
+     - 0.27%, 1.87 mV
+     - 1.40 / 1.76 mV
+
+A wider M5 strap at the same pitch changes little, so the drop at the
+clock buffers lies in the M1/M2 rail span between M5 straps and its via
+stacks, not in M5 itself. Halving the M5 pitch halves that span and
+doubles the stacks; halving M6 as well gives margin for the difference
+between the default activity and the workload's.
+
+The half-pitch grid of both layers was then built from the grid stage on.
+Its global route overflowed (GRT-0116, 129 congested cells, 374 in all),
+all but a few west of the bank array between y = 160 and 220 um, where the
+write lanes' inputs cross the channel from the west edge to the banks'
+pins. ``scripts/groute_probe.tcl`` (a global route with the stage's layer
+adjustments and congestion allowed) on that tree database, with grids
+rebuilt by ``scripts/grid_option.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - global route
+     - estimate VDD_SW / VSS
+   * - M5 at 1.35 um, M6 at 2.7 um everywhere
+     - 374 overflow (the stage itself)
+     -
+   * - M5 at 1.35 um, M6 at 5.4 um
+     - 30 congested cells, 114 overflow, in the same channel
+     -
+   * - fifth pass's grid
+     - 0 overflow
+     -
+   * - M5 at 1.35 um and M6 at 2.7 um, every other strap of both cut out
+       of the channel with its vias, M3/M4 stacks and pads, taken
+     - 0 overflow
+     - 0.24% / 0.25%
+
+The M5 straps' stacks down to the rails put pads on M3 and M4, so halving
+M5 alone took horizontal tracks too. The channel lies away from the drop's
+peaks, so keeping the fifth pass's pitch there costs the estimate nothing
+visible.
