@@ -135,9 +135,10 @@ set groute_setup_margin 40             ;# ps
 set groute_design_margins {20 10}     ;# percent: slew, load
 # Hold lost 20 ps from the global route to the extraction in the fifth pass
 # (+1.7 to -19.9 ps at the fast corner), and the ECO then needed 635 delay
-# cells, which took a route of every net. Hold repair here therefore aims
-# 20 ps above the tree stage's margin.
-set groute_hold_margin 25              ;# ps
+# cells, which took a route of every net. A hold margin of 25 ps here
+# (groute_hold_margin) found 25,611 endpoints under it in the sixth pass,
+# most of them shift paths, so the tree stage's margin stands here and the
+# two ECO passes judge hold on the extraction.
 # Layer resistance (kohm/um) and capacitance (pF/um) for the global-route
 # estimate, fitted so that its path delays match the fourth pass's sign-off
 # extraction (scripts/rc_calibration.tcl on the routed partition of commit
