@@ -6,6 +6,22 @@ grid at half its M5 and M6 pitch, hold repair at the partition's global
 route aiming above the loss seen from global route to extraction, and a
 second ECO pass at both levels on the first one's extraction.
 
+Changes
+-------
+
+- Partition grid (76568e1, b8f2b6a): M5 straps at 1.35 um and M6 at
+  2.7 um, with every other strap of both cut out of the write port's
+  channel west of the bank array (below).
+- Second ECO pass (76568e1): both levels end with ``eco2``, which judges
+  the first pass's extraction and routes only its own changes, falling
+  back to a route of every net if that route stops or ends with
+  violations. The partition's first pass still routes every net.
+- Hold at the partition's global route (76568e1, reverted in the next
+  commit): a margin of 25 ps, 20 ps above the tree stage's for the loss
+  from global route to extraction in the fifth pass, found 25,611
+  endpoints under it, most of them shift paths, and the stage was stopped
+  before its hold repair had ended. Hold is left to the ECO passes.
+
 Partition grid options
 ----------------------
 
