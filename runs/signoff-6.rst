@@ -98,3 +98,49 @@ The M5 straps' stacks down to the rails put pads on M3 and M4, so halving
 M5 alone took horizontal tracks too. The channel lies away from the drop's
 peaks, so keeping the fifth pass's pitch there costs the estimate nothing
 visible.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, 14 threads
+     - setup WNS at SS
+     - hold WNS SS / FF
+     - notes
+   * - tree
+     - +1.0 ps
+     - +10.9 / +0.3 ps
+     - 7 minutes (fifth pass +4.9 ps, +5.4 / -0.0 ps)
+   * - global route
+     - -5.8 ps
+     - +19.2 / -7.2 ps
+     - -99.5 ps before repair; overflow 0; 16 minutes (fifth pass
+       +15.5 ps, +8.7 / +1.7 ps)
+   * - detailed route, extracted
+     - +2.0 ps
+     - -1.8 / -26.2 ps
+     - 0 markers, 34 minutes
+   * - ECO, extracted
+     - -97.2 ps
+     - +8.3 / -12.7 ps
+     - 735 delay cells and 5 slew repeaters chosen on the route's
+       extraction, every net routed again, 0 markers, 40 minutes; the
+       worst path is a write-data pin of bank 1 (``u_bank1_lo/wd_in[79]``),
+       then -46.7 ps on the same bank
+   * - second ECO, first judgement
+     - -10.2 ps after 109 SLVT swaps
+     - -12.7 ps at FF
+     - 360 delay cells, 13 slew repeaters, 1,745 nets to route again
+
+The second ECO's incremental route stopped on pins without access
+(DRT-1231) twice, each time on the scan input or scan enable of a
+register that no change had touched (``gen_copy[1].u_copy_queue``
+``entry_q[45]`` SI, ``gen_copy[2].u_copy_engine`` ``beat_data_q[107]``
+SE); the third attempt passed pin access and ended its 30 iterations at
+9,467 violations (4,826 shorts, 2,555 end-of-line keep-outs, 1,091 metal
+spacing), most of them in the write port's channel west of the bank array
+and many against VSS and VDD_SW, though the first ECO's route of every net
+had left 0 there. The stage then fell back to a route of every net, as
+written.
