@@ -208,7 +208,8 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco
 $(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/eco.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) $(BALANCE_TCL_$(1)) \
 	  $(FLOW)/$(1)/setup.tcl\#PLACEMENT "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" \
-	  $(FLOW)/$(1)/setup.tcl\#ECO $(LAYOUT_VIEWS_$(1)) ECO_SOURCE=eco
+	  $(FLOW)/$(1)/setup.tcl\#ECO $(if $(filter $(1),$(PARTITION)),"$(FLOW)/$(1)/setup.tcl#ECO SECOND PASS") \
+	  $(LAYOUT_VIEWS_$(1)) ECO_SOURCE=eco
 
 $(BUILD)/$(1)/eco2.odb: $(BUILD)/$(1)/stamps/eco2
 	$(call RUN_STAGE,$(1),eco2,$(FLOW)/common/eco.tcl,ECO_SOURCE=eco ECO_STAGE=eco2,$(LAYOUT_THREADS))

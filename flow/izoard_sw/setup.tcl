@@ -203,3 +203,14 @@ set eco_macro_rounds 3
 set eco_macro_margin 50                ;# ps
 # A leaf buffer farther than this from the middle of its registers is moved.
 set eco_leaf_distance 25               ;# um
+
+# ECO SECOND PASS
+# In the sixth pass the second pass's route of its 360 delay cells and 13
+# repeaters ended at 9,467 violations, and its fallback route of every net
+# at 9,468, where the first pass's route of every net had ended at 0. The
+# second pass therefore only swaps cells to their SLVT twins, which needs no
+# routing (runs/signoff-6.rst).
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2"} {
+  set eco_hold_rounds 0
+  set eco_slew_repeater ""
+}
