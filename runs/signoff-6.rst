@@ -144,3 +144,12 @@ spacing), most of them in the write port's channel west of the bank array
 and many against VSS and VDD_SW, though the first ECO's route of every net
 had left 0 there. The stage then fell back to a route of every net, as
 written.
+
+The fallback route of every net ended at 9,468 violations too, where the
+first ECO's route of every net, from the same kind of start, had ended at
+0; the cause was not found in this pass. The partition's second ECO pass
+was therefore cut back to the Vt swaps alone (setup.tcl, "ECO SECOND
+PASS"), which change no wire: from the first ECO's database and
+extraction, 109 cells to SLVT, setup -97.2 -> -10.2 ps at SS, hold
+unchanged at -12.7 ps at FF, 0 markers. The 360 delay cells and 13
+repeaters that it had chosen are not in the layout.
