@@ -153,3 +153,97 @@ PASS"), which change no wire: from the first ECO's database and
 extraction, 109 cells to SLVT, setup -97.2 -> -10.2 ps at SS, hold
 unchanged at -12.7 ps at FF, 0 markers. The 360 delay cells and 13
 repeaters that it had chosen are not in the layout.
+
+``signoff run -j 8 --record`` of the partition on its final layout (flow
+of 8c404df; the run was started by hand beside the top's layout stages,
+with the pending list of that commit) ended ``SIGNOFF FAIL izoard_sw``:
+23 passed; ir failed only because its pending row no longer failed, and
+clocks failed on clock slew; slack and electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fifth pass (802f055)
+     - this pass
+   * - IR, VDD_SW / VSS
+     - 0.62 / 0.53%
+     - 0.29 / 0.32% (2.02 / 2.21 mV), within this level's 0.4%: met, row
+       removed
+   * - setup at SS
+     - -6.7 ps, 2 endpoints
+     - -10.2 ps, 1 of 51,406 endpoints (``u_write_port.data_lane_q`` into
+       ``u_bank1_lo`` write data bit 79)
+   * - hold at FF
+     - -9.3 ps, 11 endpoints
+     - -12.7 ps, 96 of 51,390 endpoints (write-lane bank data registers
+       into their neighbours' scan inputs); -4.8 ps at TT on 12
+   * - slew over 320 ps at SS
+     - 25 pins, worst 341 ps
+     - 46 pins, worst 548 ps (a write-lane bank data register's D)
+   * - port skew at SS, clock slew at TT
+     - 46 ps, 59 ps
+     - 39.7 ps (limit 47), 62.6 ps on 2 of 24,518 pins (limit 60)
+   * - power
+     - 79.6 mW
+     - 80.4 mW (estimate: typical-only SRAM Liberty)
+   * - DRC, LVS, routing, equivalence, gate-level runs, mutants
+     - pass
+     - pass
+
+The grid plan closed the partition's IR drop. Its slack, slew and clock
+slew are worse than the fifth pass's: the first ECO's route of every net
+moved the slack it had fixed (setup +2.0 -> -97.2 ps, put back to -10.2 ps
+by swaps only), and the second ECO's delay cells and repeaters could not
+be routed.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, 14 threads
+     - setup WNS at SS
+     - hold WNS SS / FF
+     - notes
+   * - tree
+     - -4.4 ps
+     - +22.3 / +3.0 ps
+     -
+   * - global route
+     - +2.7 ps
+     - +20.1 / -13.1 ps
+     - overflow 0
+   * - detailed route, extracted
+     - -3.2 ps
+     - +21.6 / -6.9 ps
+     - 0 markers
+   * - ECO, extracted
+     - -4.7 ps
+     - +17.5 / +5.5 ps
+     - registers 63.7 ps before the partition's mean clk arrival on the
+       extraction, 7.6 ps after it with 3 delay buffers; 36 SLVT swaps,
+       101 delay cells, one route retry (DRT-1231), 490 router markers
+   * - second ECO, extracted
+     - +0.3 ps
+     - +17.5 / +6.1 ps
+     - 11 SLVT swaps, 1 delay cell, one route retry, 5 router markers
+
+``signoff run -j 8 --record`` of the top on the same layouts ended
+``SIGNOFF FAIL izoard_mre``: 23 passed; slack and electrical failed only
+because their pending rows no longer failed (both rows are removed:
+setup +5.7 ps and hold +2.9 ps in every mode and corner, no slew pin over
+the limit), and clocks failed on one pin; ir, levels and goals open.
+
+- Clock slew 96.3 ps at TT at ``u_reset_sync.stage1_reg``, a register of
+  the south band at (48.8, 2.2) um that hangs directly on a branch net of
+  the west tap tree driven from (8.5, 69.9) um. Not mended in this pass.
+- IR: VDD 1.06%, VDD_SW 0.69%, VSS 2.06% (14.4 mV at ``u_sw`` (91.1,
+  172.1) um), the same centre-line effect as in the fifth pass, so the
+  ``tool:`` row stays after this retry.
+- Goals: ``width_um`` and ``height_um`` are still not measured (the run
+  measures ``die_width_um`` 172.0 and ``die_height_um`` 344.0 um;
+  ``die_area_um2`` 59,168 passes).
+- DRC, LVS, routing, equivalence, gate-level runs, mutants, coverage:
+  pass. Power 94.0 mW.
