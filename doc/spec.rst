@@ -960,12 +960,12 @@ Predicted drop
   level is held against its share: 2.0% at the top and 0.4% in the
   partition, at the workload.
 
-  Sign-off's ir check on the fifth pass's final layouts (runs/signoff-5.rst)
-  gives the top VDD 1.19%, VDD_SW 0.69% and VSS 2.04%, the last at the
-  partition's centre line described below, and the partition VDD_SW 0.62%
-  and VSS 0.53%, so the partition's 0.4% share is not met yet. Its peaks
-  lie at clock buffers, the punt FIFO's read-clock buffer by the north edge
-  and a branch buffer of the clk tree.
+  Sign-off's ir check on the sixth pass's final layouts (runs/signoff-6.rst)
+  gives the top VDD 1.06%, VDD_SW 0.69% and VSS 2.06%, the last at the
+  partition's centre line described below, and the partition VDD_SW 0.29%
+  and VSS 0.32%, within its 0.4% share. In the fifth pass, with the
+  partition's M5 at 2.7 um and M6 at 5.4 um, the partition read 0.62% and
+  0.53%, with its peaks at clock buffers.
 
   The estimate and sign-off both draw the hardened partition's whole
   current at one instance, and the solver sinks it along the line through
