@@ -15,13 +15,23 @@ the specification. These notes say what the chip top must provide, what it
 receives, and how the views were checked.
 
 Every figure below names the run that made it. The figures marked
-"pass 5" come from the fifth layout pass: ``make handoff`` on commit
-ae228f8, with the top's ``final.odb`` 35f458b94fe1 and the partition's
-3c1c1e95c5bf (layout of commit 802f055) and the sign-off reports of that
-pass (runs/signoff-5.rst). Figures still marked "pass 4" come from the
-fourth pass (outline 167 x 334 um) and were not measured again. Where a generated report
-holds a figure, the report is named, and the report of the final run is
-the reference.
+"pass 6" come from the sixth layout pass: ``make handoff`` on commit
+02dcb61, with the top's ``final.odb`` edc3edf3bfb5 and the partition's
+b984ef90f48a (layout of the flow of commit 8c404df), and the sign-off
+reports of that pass (runs/signoff-6.rst). Figures marked "pass 5" come
+from the fifth pass (runs/signoff-5.rst) and were not read again from the
+sixth pass's views; the pin map and bump map did not change between the
+two passes. Figures still marked "pass 4" come from the fourth pass
+(outline 167 x 334 um) and were not measured again. Where a generated
+report holds a figure, the report is named, and the report of the final
+run is the reference.
+
+Read-back of pass 6 (``build/handoff/reports/readback.txt``): 32
+interface checks compared, 24 differ by more than 10 ps. As in pass 5 the
+abstract is optimistic for inputs: in setup by 21 to 36 ps (tap inputs,
+ready inputs, ``scan_in``, the sequencer) and in hold by 27 to 40 ps,
+while for outputs it is within 8 ps in setup and pessimistic in hold by
+31 to 52 ps. The reset inputs read 186 and 413 ps optimistic in setup.
 
 Hand-off views
 --------------
@@ -526,8 +536,8 @@ and are listed apart.
 What is not signed off
 ----------------------
 
-Pass 5 is not signed off at either level. These are the open items of its
-sign-off reports (runs/signoff-5.rst), with their figures.
+Pass 6 is not signed off at either level. These are the open items of its
+sign-off reports (runs/signoff-6.rst), with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -535,32 +545,33 @@ sign-off reports (runs/signoff-5.rst), with their figures.
 
    * - level
      - check
-     - pass 5
+     - pass 6
    * - top
-     - hold at FF
-     - -0.2 ps, 3 of 7,370 endpoints, ``tap0_data[77]``
-   * - top
-     - slew at SS
-     - 1 pin at 322.1 ps against 320 ps
+     - clock slew at TT
+     - 96.3 ps against 60 ps at ``u_reset_sync.stage1_reg``, one pin
    * - top
      - static IR drop
-     - VSS 2.04% at ``u_sw``'s centre line against 2.0%, a limit of the
-       check (the project's spread estimate gives 1.04%)
+     - VSS 2.06% at ``u_sw``'s centre line against 2.0%, a limit of the
+       check (the project's spread estimate gives 1.01%)
    * - partition
      - setup at SS
-     - -6.7 ps, 2 of 51,432 endpoints, write port into bank 3
+     - -10.2 ps, 1 of 51,406 endpoints, write port into bank 1
    * - partition
      - hold at FF
-     - -9.3 ps, 11 endpoints, write-lane scan inputs
+     - -12.7 ps, 96 endpoints, write-lane scan inputs
    * - partition
      - slew at SS
-     - 25 pins, worst 341 ps
+     - 46 pins, worst 548 ps
    * - partition
-     - static IR drop
-     - VDD_SW 0.62%, VSS 0.53%, against 0.4%
+     - clock slew at TT
+     - 62.6 ps against 60 ps on 2 pins
    * - both
      - power in ``iso`` mode
      - not analysed
+
+The top's setup (+5.7 ps) and hold (+2.9 ps) are met in every mode and
+corner in pass 6, and the partition's static IR drop is within its share
+(VDD_SW 0.29%, VSS 0.32%).
 
 What the chip top provides
 --------------------------
