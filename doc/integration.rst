@@ -31,7 +31,7 @@ interface checks compared, 24 differ by more than 10 ps. As in pass 5 the
 abstract is optimistic for inputs: in setup by 21 to 36 ps (tap inputs,
 ready inputs, ``scan_in``, the sequencer) and in hold by 27 to 40 ps,
 while for outputs it is within 8 ps in setup and pessimistic in hold by
-31 to 52 ps. The reset inputs read 186 and 413 ps optimistic in setup.
+31 to 52 ps, except the punt outputs, 40 ps optimistic in hold. The reset inputs read 186 and 413 ps optimistic in setup.
 
 Hand-off views
 --------------
