@@ -410,3 +410,103 @@ this file.
      -
      -
      - 2,138; signoff-5.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_sw
+     - clock tree
+     - +1.0
+     - 0
+     - +0.3 (FF)
+     -
+     -
+     - 15,404; signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_sw
+     - global route
+     - -5.8
+     - -9
+     - -7.2 (FF)
+     - 0
+     -
+     - 15,512; signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_sw
+     - detailed route
+     - +2.0
+     - 0
+     - -26.2 (FF)
+     -
+     - 0
+     - 15,512; signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_sw
+     - ECO (735 delay cells, 5 repeaters, every net routed again)
+     - -97.2
+     - -997
+     - -12.7 (FF)
+     -
+     - 0
+     - 15,557; signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_sw
+     - second ECO (109 SLVT swaps only)
+     - -10.2
+     - -10
+     - -12.7 (FF)
+     -
+     - 0
+     - 15,557; signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_mre
+     - clock tree
+     - -4.4
+     - -8
+     - +3.0 (FF)
+     -
+     -
+     - signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_mre
+     - global route
+     - +2.7
+     - 0
+     - -13.1 (FF)
+     - 0
+     -
+     - signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_mre
+     - detailed route
+     - -3.2
+     - -8
+     - -6.9 (FF)
+     -
+     - 0
+     - signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_mre
+     - ECO (3 clock delay buffers, 36 SLVT, 101 delay cells)
+     - -4.7
+     - -17
+     - +5.5 (FF)
+     -
+     - 490
+     - signoff-6.rst
+   * - signoff-6
+     - 8c404df
+     - izoard_mre
+     - second ECO (11 SLVT, 1 delay cell)
+     - +0.3
+     - 0
+     - +6.1 (FF)
+     -
+     - 5
+     - 2,124; signoff-6.rst
