@@ -247,3 +247,46 @@ the limit), and clocks failed on one pin; ir, levels and goals open.
   ``die_area_um2`` 59,168 passes).
 - DRC, LVS, routing, equivalence, gate-level runs, mutants, coverage:
   pass. Power 94.0 mW.
+
+Flat timing and the project's checks
+------------------------------------
+
+``make -k checks`` on the final netlists and databases (flow of 8c404df):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at FF
+     - mean clk arrival, partition minus top, SS / FF
+   * - func, iso
+     - -10.2 ps (the partition's write port into bank 1)
+     - -12.7 ps (the partition's write-lane scan inputs)
+     - -9.8 / -3.0 ps
+   * - shift
+     - met
+     - -1.9 ps (inside the partition, ``u_slot_manager``)
+     - -14.5 / +3.0 ps (over the 10 ps limit at SS)
+
+In shift, 39,885 endpoints are unconstrained and the partition's mean
+arrival is taken over 2,619 of its 23,964 registers: OpenSTA passes no
+clock edge through a clock gate whose enable is held at 1 (shift holds
+``scan_en`` at 1), so the flat check's shift figures cover only the
+registers that no gate holds. This weakness of the project's own check
+was found in this pass by reading its figures; the fifth pass's shift
+figures rest on the same limit. Sign-off times those registers in shift.
+
+- ``check-ir-spread`` (estimate, the partition's 80.4 mW spread over its
+  675 VDD_SW and 660 VSS via arrays): VDD 1.26%, VDD_SW 1.05%, VSS 1.01%,
+  within 2.0%.
+- Scan shift: all 22 chains (27,716 flops, longest 1,410, 4,262 shift
+  cycles) pass.
+- Four-state reset: 17 control outputs known at all 8,193 samples.
+- Isolation: every clamped output low at all 1,692 samples with each
+  ``u_sw`` output forced unknown; 196 decisions while isolated, 300 in all,
+  as predicted.
+- Utilization: the engine 52.5% of its core, the partition 62.7% of its
+  own; 459 of 100,303 standard cells SLVT (0.5%).
+- ``make handoff`` built every view and read it back (doc/integration.rst,
+  "pass 6").
