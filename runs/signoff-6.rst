@@ -290,3 +290,36 @@ figures rest on the same limit. Sign-off times those registers in shift.
   own; 459 of 100,303 standard cells SLVT (0.5%).
 - ``make handoff`` built every view and read it back (doc/integration.rst,
   "pass 6").
+
+Sign-off on the updated pending list
+------------------------------------
+
+After the rows were updated, the checks they name were run again on the
+same layouts (``signoff run -j 6 --only``, ``--out
+build/signoff/izoard_sw_2`` and ``izoard_mre_2``, not recorded):
+
+- ``izoard_sw`` (ir, clocks, slack, electrical): ``SIGNOFF PARTIAL``; ir
+  passes; slack, clocks and electrical open with the figures above.
+- ``izoard_mre`` (ir, clocks, slack, electrical, goals): ``SIGNOFF
+  PARTIAL``; slack and electrical pass; ir, clocks and goals open.
+
+A whole run of either level on the updated list was not made in this
+pass.
+
+Next
+----
+
+- Find why the partition's second ECO could not be routed, incrementally
+  or in full, where the first ECO's route of every net ended at 0: its
+  violations lie mostly in the write port's channel, many against VSS and
+  VDD_SW, so the cut-back straps and their leftover shapes are the first
+  suspect.
+- Keep new delay cells off the registers they sit beside (placement
+  padding): the DRT-1231 stops were on scan pins of untouched registers
+  next to new cells.
+- Choose the first ECO's cells with margins that cover the shift of a
+  route of every net (setup moved by 99 ps on one bank write-data net).
+- A leaf buffer for the top's reset synchronizer in the south band, and
+  the partition's two clock-slew pins.
+- The flat check's shift mode times only registers that no clock gate
+  holds.
