@@ -77,6 +77,7 @@ dict for {tap home} $tap_homes {
   $tap setLocation {*}$home
 }
 attach_macro_clocks $session_pins $macro_clock_buffer
+buffer_stray_registers $clock_stray_distance $clock_delay_buffer clock_stray
 reorder_scan_chains [tcl::mathop::+ {*}[dict values $scan_chains]]
 
 # PARTITION BRANCHES

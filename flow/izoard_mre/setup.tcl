@@ -95,6 +95,10 @@ set clock_cluster_diameter 40          ;# um
 # Long branches are buffered by the tree builder itself, which balances them;
 # buffers added after it on a long leaf wire left some registers 110 ps late.
 set clock_buffer_distance 60           ;# um
+# A register farther than this from the driver of its clock net gets a buffer
+# of its own halfway (u_reset_sync in the south band: 96 ps of clock slew in
+# the sixth pass, about 108 um of wire from its driver).
+set clock_stray_distance 50            ;# um
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set trunk_layers M4:M7
 set hold_margin 5                      ;# ps
