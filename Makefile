@@ -412,7 +412,7 @@ SCAN_CHAINS_$(TOP) ?= $(BUILD)/$(TOP)/scan_chains.txt
 FLAT_SPEF_DIR := $(CHECK_DIR)/flat_spef
 PARASITICS ?= $(FLAT_SPEF_DIR)
 TIMING_MODES := func iso shift
-FLAT_TIMING = timeout 3600 env LIB_DIR=$(LIB_DIR) VIEW_DIR=$(VIEW_DIR) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+FLAT_TIMING = timeout 3600 env LIB_DIR=$(FLAT_LIB_DIR) VIEW_DIR=$(VIEW_DIR) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 UTILIZATION = timeout 600 $(OPENROAD) $(THREADS) scripts/utilization.tcl
 # Sign-off draws the partition's current along the line through its centre; this estimate spreads it over the
 # partition's via arrays (scripts/ir_spread.py), with the partition's power from its sign-off run.
@@ -449,7 +449,19 @@ $(FLAT_SPEF_DIR)/%.spef: $(BUILD)/signoff/$(TOP)/parasitics/%.spef $(BUILD)/sign
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/merge_spef.py --top $< --partition $(word 2,$^) --instance u_sw --output $@
 
-check-flat-timing: $(CELL_LIBS) $(VIEWS) $(FLAT_SPEF_DIR)/SS.spef $(FLAT_SPEF_DIR)/FF.spef
+# The kit's clock gates make their clock arc depend on "(ENA) + (!ENA * SE)", which OpenSTA reads as unknown while
+# the enable is unknown, even with SE held at 1: in shift it then drops every gated register's clock (in the sixth
+# pass 39,885 endpoints went untimed and 2,619 of the partition's 23,964 registers were timed). The flat check reads
+# the sequential libraries with that condition taken off the gates' clock arcs, which is the arc in every mode where
+# the gate passes the clock; the flow and its views read the kit's libraries as they are.
+FLAT_LIB_DIR := $(CHECK_DIR)/lib
+FLAT_LIBS := $(patsubst $(LIB_DIR)/%,$(FLAT_LIB_DIR)/%,$(CELL_LIBS))
+
+$(FLAT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/gate_arc_lib.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/gate_arc_lib.py $< $@
+
+check-flat-timing: $(FLAT_LIBS) $(VIEWS) $(FLAT_SPEF_DIR)/SS.spef $(FLAT_SPEF_DIR)/FF.spef
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for mode in $(TIMING_MODES); do \
@@ -478,7 +490,7 @@ check-utilization:
 CASE_DIR := $(CHECK_DIR)/cases
 CASE_NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)/synth.v
 CASE_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/synth.v
-checks-case: $(CELL_LIBS) $(VIEWS)
+checks-case: $(FLAT_LIBS) $(CELL_LIBS) $(VIEWS)
 	@mkdir -p $(CASE_DIR)
 	! $(PYTHON) scripts/scan_shift.py --top scan_chain_skip --netlist tests/cases/scan_chain_skip.v \
 	  --chains tests/cases/scan_chain_skip.chains --work $(CASE_DIR)/scan > $(CASE_DIR)/scan.log 2>&1
@@ -492,6 +504,10 @@ checks-case: $(CELL_LIBS) $(VIEWS)
 	  > $(CASE_DIR)/isolation.log 2>&1
 	cat $(CASE_DIR)/isolation.log
 	grep -q "^FAIL isolation-check: mir0 is not held low" $(CASE_DIR)/isolation.log
+	! $(PYTHON) scripts/gate_arc_lib.py tests/cases/asap7sc7p5t_SEQ_gate_case.lib $(CASE_DIR)/gate_case.lib \
+	  > $(CASE_DIR)/gate_arc.log 2>&1
+	cat $(CASE_DIR)/gate_arc.log
+	grep -q "^gate-arc-lib: .*: 1 clock gates, but no clock arc with the condition" $(CASE_DIR)/gate_arc.log
 	! MODE=func SDC=tests/cases/flat_timing_tight.sdc TOP_NETLIST=$(CASE_NETLIST_$(TOP)) \
 	  PARTITION_NETLIST=$(CASE_NETLIST_$(PARTITION)) PARASITICS=none $(FLAT_TIMING) > $(CASE_DIR)/flat_timing.log 2>&1
 	grep -E "^(PASS|FAIL)|worst slack" $(CASE_DIR)/flat_timing.log
