@@ -343,56 +343,6 @@ proc move_leaf_buffers {distance} {
   return $moved
 }
 
-# STRAY REGISTERS
-# The tree builder can hang a lone register on a branch net far from its
-# driver: in the sixth pass the top's reset synchronizer in the south band
-# sat on a branch of the west tap tree about 108 um of wire from its driver,
-# and its clock slew was 96 ps against 60. The registers of a net that lie
-# farther than the distance from its driver get one buffer of their own,
-# halfway between the driver and their middle, so that each half of the
-# wire has a driver.
-proc buffer_stray_registers {distance master prefix} {
-  set block [ord::get_db_block]
-  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
-  set buffers {}
-  foreach port [clock_ports] {
-    foreach net [clock_nets $port] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      lassign [pin_center $driver] driver_x driver_y
-      set stray {}
-      foreach sink [flop_sinks $net] {
-        lassign [pin_center $sink] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-          lappend stray $sink
-        }
-      }
-      if {![llength $stray]} {
-        continue
-      }
-      set x 0
-      set y 0
-      foreach sink $stray {
-        lassign [pin_center $sink] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-      }
-      set x [expr {($driver_x + $x / [llength $stray]) / 2}]
-      set y [expr {($driver_y + $y / [llength $stray]) / 2}]
-      set buffer [insert_clock_buffer $net $stray $master ${prefix}_[llength $buffers] [list $x $y]]
-      lappend buffers $buffer
-      puts [format "clock: %d registers of %s (first %s) %.1f um from its driver, buffered at (%.1f, %.1f)" \
-        [llength $stray] [$net getName] [[[lindex $stray 0] getInst] getName] \
-        [expr {(abs([lindex [pin_center [lindex $stray 0]] 0] - $driver_x) + \
-                abs([lindex [pin_center [lindex $stray 0]] 1] - $driver_y)) / double([$block getDbUnitsPerMicron])}] \
-        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-    }
-  }
-  return $buffers
-}
-
 # MACRO CLOCK DELAYS
 # A buffer bank hangs on the clock-gate taps, so its clock leads the gated
 # registers that write it. The lead gives its hold, and can cost the write
