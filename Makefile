@@ -9,6 +9,10 @@ export TMPDIR := /tmp
 export FLOW_HOME PLATFORM_DIR
 
 LAYOUT_THREADS := 14
+# The partition's first ECO was chosen from trials run two at a time at 7
+# threads each, and the router's result depends on the thread count, so the
+# stage keeps that count.
+ECO_THREADS_izoard_sw := 7
 OPENROAD = openroad -no_init -no_splash -exit -threads
 YOSYS = yosys -q
 STAMP = $(PYTHON) scripts/stamp.py
@@ -203,7 +207,7 @@ $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/route.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_
 	  $(LAYOUT_VIEWS_$(1))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco
-	$(call RUN_STAGE,$(1),eco,$(FLOW)/common/eco.tcl,,$(LAYOUT_THREADS))
+	$(call RUN_STAGE,$(1),eco,$(FLOW)/common/eco.tcl,,$(or $(ECO_THREADS_$(1)),$(LAYOUT_THREADS)))
 
 $(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/eco.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) $(BALANCE_TCL_$(1)) \

@@ -112,6 +112,40 @@ if {$eco_vt_swap} {
 }
 puts "eco: $swapped cells swapped to SLVT"
 
+# SLOW LEAVES
+# A leaf buffer whose registers see more clock slew on the extraction than
+# eco_clock_slew_limit is moved to the middle of its registers, so that the
+# long wire lies before it (in the sixth pass a leaf buffer 22 um west of a
+# column of eight write-lane registers 48 um tall gave two of them 62.6 ps
+# at TT against 60). They are found before any cell changes.
+set slow_leaves {}
+if {[info exists eco_clock_slew_limit]} {
+  foreach port [clock_ports] {
+    foreach net [clock_nets $port] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set sinks [flop_sinks $net]
+      if {[llength $sinks] == 0 || [llength $sinks] != [llength [$net getITerms]] - 1} {
+        continue
+      }
+      set worst 0
+      foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $eco_clock_slew_limit} {
+        lappend slow_leaves [$driver getInst]
+        puts [format "eco: leaf %s drives %d registers at up to %.1f ps of clock slew" \
+          [[$driver getInst] getName] [llength $sinks] $worst]
+      }
+    }
+  }
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -129,6 +163,11 @@ foreach buffer $balance_buffers {
 # delay at the slow corner with the guard to spare. A split net loses its
 # extracted parasitics, and an estimate then reads the nets that share its
 # driver faster, so all chains are chosen in one pass before any goes in.
+# A macro's input (5 fF against a register's 0.5) is driven by the heavy
+# driver (eco_hold_heavy_driver) at the chain's end, whose delay at that load
+# is counted: in the sixth pass an HB1xp67 chosen for 20 ps at the slow
+# corner drove bank 1's write data bit 79 in 72 ps, and setup fell from +2.0
+# to -97.2 ps there.
 proc hold_chain {need cells} {
   set chain {}
   set cost 0
@@ -158,6 +197,11 @@ proc hold_chain {need cells} {
 set slew_nets {}
 set slew_skipped 0
 if {$eco_slew_repeater ne ""} {
+  # A level may choose the nets below the limit (eco_slew_limit, in ps),
+  # since a route of every net lengthens some of them again.
+  if {[info exists eco_slew_limit]} {
+    set_max_transition $eco_slew_limit [current_design]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 1
   set text [sta::redirect_string_end]
@@ -197,9 +241,16 @@ if {$eco_hold_rounds > 0} {
     set count 0
     # Path ends die with the next timing update, so their pins and slacks
     # are taken first.
+    # A level may ask more margin of register inputs than of macro pins
+    # (eco_hold_register_margin), for the shift that a route of every net
+    # gives their clocks.
+    set register_margin $eco_hold_margin
+    if {[info exists eco_hold_register_margin]} {
+      set register_margin $eco_hold_register_margin
+    }
     set misses {}
     foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $eco_hold_margin] {
+        -slack_max [expr {max($eco_hold_margin, $register_margin)}]] {
       set pin [get_property $end endpoint]
       if {![get_property $pin is_port]} {
         dict set misses [get_full_name $pin] [list $pin [get_property $end slack]]
@@ -207,8 +258,32 @@ if {$eco_hold_rounds > 0} {
     }
     dict for {name entry} $misses {
       lassign $entry pin slack
-      set miss [expr {$eco_hold_margin - $slack}]
-      lassign [hold_chain $miss $eco_hold_cells] chain cost
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "eco: no pin $name in the database"
+      }
+      set heavy 0
+      set margin $register_margin
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set margin $eco_hold_margin
+        set heavy [info exists eco_hold_heavy_driver]
+      }
+      set miss [expr {$margin - $slack}]
+      if {$miss <= 0} {
+        continue
+      }
+      if {$heavy} {
+        lassign $eco_hold_heavy_driver driver driver_fast driver_slow
+        set chain {}
+        set cost $driver_slow
+        if {$miss > $driver_fast} {
+          lassign [hold_chain [expr {$miss - $driver_fast}] $eco_hold_cells] chain cost
+          set cost [expr {$cost + $driver_slow}]
+        }
+        lappend chain $driver
+      } else {
+        lassign [hold_chain $miss $eco_hold_cells] chain cost
+      }
       set setup [get_property $pin slack_max]
       if {$setup eq "" || $setup eq "INF" || abs($setup) > 1e6} {
         set setup 1e6
@@ -216,10 +291,6 @@ if {$eco_hold_rounds > 0} {
       if {$setup < $cost + $eco_hold_setup_guard} {
         incr hold_skipped
         continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        error "eco: no pin $name in the database"
       }
       foreach cell $chain {
         set net [$iterm getNet]
@@ -276,7 +347,8 @@ dict for {name net} $slew_nets {
 }
 puts "eco: $repeaters slew repeaters, $slew_skipped nets left for their loads' hold"
 
-if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0} {
+if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0 &&
+    [llength $slow_leaves] == 0} {
   save_stage $stage
   extract_routed_parasitics $level_dir/$stage.spef $repair_corners
   report_layout $stage $repair_corners $started [list swapped_to_slvt $swapped hold_cells 0 \
@@ -300,6 +372,20 @@ if {$eco_repair} {
     dict unset before [$inst getName]
   }
   set relocated [llength $moved]
+}
+foreach inst $slow_leaves {
+  set x 0
+  set y 0
+  set sinks [flop_sinks [[$inst findITerm Y] getNet]]
+  foreach sink $sinks {
+    lassign [pin_center $sink] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $inst setPlacementStatus PLACED
+  dict unset before [$inst getName]
+  incr relocated
 }
 
 # Only new, moved and resized cells move, and every net of theirs is routed
@@ -415,6 +501,13 @@ if {$stage eq "eco2" && [info exists eco2_full_reroute]} {
 }
 if {$full_reroute && [llength $changed]} {
   set nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+  # A level may keep the tree's wires through such a route
+  # (eco_keep_clock_wires): in the sixth pass the route of every net moved
+  # the clocks of the write port's bank 2 registers by up to 30 ps, and hold
+  # there from +10 to -12 ps.
+  if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
+    set nets [lmap net $nets {expr {[$net getSigType] eq "CLOCK" && [dict exists $unique [$net getName]] == 0 ? [continue] : $net}}]
+  }
 }
 foreach net $nets {
   set wire [$net getWire]
@@ -488,11 +581,15 @@ proc eco_detailed_route {retries} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "eco: detailed route stopped on $name, which has no net here"
       }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      # The nets of the pin's other pins go too (its clock, where the tree
+      # kept its wires).
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "eco: wires of [$net getName] taken out for $name"
+        }
       }
-      puts "eco: wires of [[$iterm getNet] getName] taken out for $name"
     }
   }
 }

@@ -177,10 +177,22 @@ set eco_swap_hold_margin 15            ;# ps
 # The router may stop on a pin without access (DRT-1231); that net's wires
 # are then taken out and it routes again.
 set eco_hold_rounds 1
-set eco_hold_margin 6                  ;# ps
 set eco_hold_setup_guard 20            ;# ps
 set eco_hold_cells {HB1xp67_ASAP7_75t_L 9 20 HB2xp67_ASAP7_75t_L 14 31 HB3xp67_ASAP7_75t_L 20 44
   HB4xp67_ASAP7_75t_L 27 58}
+# A macro's data input (5 fF) is driven by a BUFx2 at the chain's end: 17 ps
+# at the fast corner and 33 ps at the slow one into 5.8 fF, from its Liberty.
+set eco_hold_heavy_driver {BUFx2_ASAP7_75t_L 17 33}
+# The tree keeps its wires through the route of every net: in the sixth pass
+# that route moved the clocks of the write port's bank 2 registers, and hold
+# at their inputs by up to -30 ps (1% of scan inputs by more than -4.4 ps,
+# 5% of data inputs by more than -17 ps). With the tree's wires kept, the
+# first trial of this pass (margins of 6 ps at macro pins, 8 ps at register
+# inputs) left hold at -7.3 ps on one scan input and -3.4 ps on a macro pin,
+# where the sixth pass had left 95 endpoints down to -12.7 ps.
+set eco_keep_clock_wires 1
+set eco_hold_margin 12                 ;# ps, macro pins
+set eco_hold_register_margin 10        ;# ps
 set eco_route_retries 10
 set eco_neighbour_reach 0.3            ;# um
 # In the fifth pass the incremental route of 635 delay cells and 2,876 nets
@@ -195,7 +207,10 @@ set eco_full_reroute 1
 # route of every net.
 set eco2_full_reroute 0
 set eco_fallback_full 1
-set eco_slew_repeater BUFx4_ASAP7_75t_L
+# A BUFx4 repeater took over loads that an INVx4 or a BUFx5 had driven, and
+# its 70 to 86 ps into up to 60 fF put 31.7 ps of setup on bank 1's write
+# data in this pass's first trial, so the repeater is a BUFx12f.
+set eco_slew_repeater BUFx12f_ASAP7_75t_L
 set eco_slew_hold_guard 60             ;# ps
 # A macro's clock is delayed in the ECO only while its outputs keep this much
 # more slack than its inputs miss by.
@@ -203,14 +218,23 @@ set eco_macro_rounds 3
 set eco_macro_margin 50                ;# ps
 # A leaf buffer farther than this from the middle of its registers is moved.
 set eco_leaf_distance 25               ;# um
+# A leaf buffer whose registers see more clock slew than this at the slow
+# corner is moved to their middle (one leaf in the sixth pass: 65.3 ps at SS,
+# 62.6 ps at TT against the 60 ps limit; the next ones read 49.9 ps at SS).
+set eco_clock_slew_limit 55            ;# ps
 
 # ECO SECOND PASS
 # In the sixth pass the second pass's route of its 360 delay cells and 13
 # repeaters ended at 9,467 violations, and its fallback route of every net
 # at 9,468, where the first pass's route of every net had ended at 0. The
-# second pass therefore only swaps cells to their SLVT twins, which needs no
-# routing (runs/signoff-6.rst).
+# router does not route a few nets again among wires that it reads from the
+# database: with 20 two-pin data nets taken out of the route stage's
+# database and nothing else changed, it stopped on 20 pins without access
+# points (DRT-1231), and on the first ECO's database it stopped too
+# (runs/signoff-7.rst). The second pass therefore only swaps cells to their
+# SLVT twins, which needs no routing.
 if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2"} {
   set eco_hold_rounds 0
   set eco_slew_repeater ""
+  unset -nocomplain eco_clock_slew_limit
 }
