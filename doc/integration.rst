@@ -15,23 +15,29 @@ the specification. These notes say what the chip top must provide, what it
 receives, and how the views were checked.
 
 Every figure below names the run that made it. The figures marked
-"pass 6" come from the sixth layout pass: ``make handoff`` on commit
-02dcb61, with the top's ``final.odb`` edc3edf3bfb5 and the partition's
-b984ef90f48a (layout of the flow of commit 8c404df), and the sign-off
-reports of that pass (runs/signoff-6.rst). Figures marked "pass 5" come
-from the fifth pass (runs/signoff-5.rst) and were not read again from the
-sixth pass's views; the pin map and bump map did not change between the
-two passes. Figures still marked "pass 4" come from the fourth pass
-(outline 167 x 334 um) and were not measured again. Where a generated
-report holds a figure, the report is named, and the report of the final
-run is the reference.
+"pass 7" come from the seventh layout pass: ``make handoff`` on the layout
+of the flow of commit 1d917c5, with the top's ``final.odb`` c0a9d16d597b
+and the partition's 921740c2ee38, and the sign-off reports of that pass
+(runs/signoff-7.rst). Figures marked "pass 6" come from the sixth pass
+(runs/signoff-6.rst) and figures marked "pass 5" from the fifth
+(runs/signoff-5.rst); they were not read again from the seventh pass's
+views. The pin map and bump map did not change between these passes.
+Figures still marked "pass 4" come from the fourth pass (outline 167 x 334
+um) and were not measured again. Where a generated report holds a figure,
+the report is named, and the report of the final run is the reference.
 
-Read-back of pass 6 (``build/handoff/reports/readback.txt``): 32
-interface checks compared, 24 differ by more than 10 ps. As in pass 5 the
-abstract is optimistic for inputs: in setup by 21 to 36 ps (tap inputs,
-ready inputs, ``scan_in``, the sequencer) and in hold by 27 to 40 ps,
+Read-back of pass 7 (``build/handoff/reports/readback.txt``): 32
+interface checks compared, 24 differ by more than 10 ps, as in pass 6. The
+abstract is optimistic for inputs: in setup by 20 to 35 ps (tap inputs,
+mirror ready inputs, ``scan_in``, the sequencer; ``punt_ready`` within
+1 ps) and in hold by 32 to 51 ps,
 while for outputs it is within 8 ps in setup and pessimistic in hold by
-31 to 52 ps, except the punt outputs, 40 ps optimistic in hold. The reset inputs read 186 and 413 ps optimistic in setup.
+24 to 53 ps, except the punt outputs, 49 ps optimistic in hold. The reset
+inputs read 175 and 428 ps optimistic in setup. The flat side of this
+comparison reads the kit's sequential libraries as they are, so in
+``shift`` it does not time registers behind a clock gate (the limit that
+``make check-flat-timing`` now works round); its ``shift`` rows cover the
+ungated registers only.
 
 Hand-off views
 --------------
@@ -536,8 +542,8 @@ and are listed apart.
 What is not signed off
 ----------------------
 
-Pass 6 is not signed off at either level. These are the open items of its
-sign-off reports (runs/signoff-6.rst), with their figures.
+Pass 7 is not signed off at either level. These are the open items of its
+sign-off reports (runs/signoff-7.rst), with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -545,33 +551,31 @@ sign-off reports (runs/signoff-6.rst), with their figures.
 
    * - level
      - check
-     - pass 6
-   * - top
-     - clock slew at TT
-     - 96.3 ps against 60 ps at ``u_reset_sync.stage1_reg``, one pin
+     - pass 7
    * - top
      - static IR drop
      - VSS 2.06% at ``u_sw``'s centre line against 2.0%, a limit of the
        check (the project's spread estimate gives 1.01%)
    * - partition
-     - setup at SS
-     - -10.2 ps, 1 of 51,406 endpoints, write port into bank 1
-   * - partition
      - hold at FF
-     - -12.7 ps, 96 endpoints, write-lane scan inputs
+     - -18.6 ps, 4 of 51,390 endpoints, from ``mir0_ready`` and at the
+       mirror ports' valid registers; flat timing over both levels meets
+       hold (+0.9 ps at FF)
    * - partition
      - slew at SS
-     - 46 pins, worst 548 ps
+     - 56 pins, worst 474.5 ps, at the write lanes' bank data registers
    * - partition
-     - clock slew at TT
-     - 62.6 ps against 60 ps on 2 pins
+     - clock slew at TT, port skew
+     - 129.2 ps against 60 ps on 3 pins; port skew 50.7 ps against
+       47.15 ps on 4 port registers
    * - both
      - power in ``iso`` mode
      - not analysed
 
-The top's setup (+5.7 ps) and hold (+2.9 ps) are met in every mode and
-corner in pass 6, and the partition's static IR drop is within its share
-(VDD_SW 0.29%, VSS 0.32%).
+The top's setup (+6.0 ps) and hold (+0.5 ps) are met in every mode and
+corner in pass 7, the partition's setup (+2.8 ps) too, flat timing passes
+in every mode, and the partition's static IR drop is within its share
+(VDD_SW 0.31%, VSS 0.30%).
 
 What the chip top provides
 --------------------------

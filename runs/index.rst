@@ -510,3 +510,103 @@ this file.
      -
      - 5
      - 2,124; signoff-6.rst
+   * - signoff-7 trial A
+     - 1d917c5 (trial settings)
+     - izoard_sw
+     - ECO from signoff-6 route (tree routed again, 2,950 delay cells, 44 BUFx4)
+     - -257.6
+     - -40,349
+     - -9.9 (FF)
+     -
+     - 0
+     - 15,695; signoff-7.rst
+   * - signoff-7 trial C
+     - 1d917c5 (trial settings)
+     - izoard_sw
+     - ECO from signoff-6 route (tree kept, 1,346 delay cells, 44 BUFx4)
+     - -31.7
+     - -296
+     - -7.3 (FF)
+     -
+     - 0
+     - 15,600; signoff-7.rst
+   * - signoff-7 trial D1
+     - 1d917c5 (trial settings)
+     - izoard_sw
+     - ECO from signoff-6 route (tree kept, 1,652 delay cells, 5 BUFx12f)
+     - -104.6
+     - -4,086
+     - -6.1 (FF)
+     -
+     - 0
+     - 15,619; signoff-7.rst
+   * - signoff-7
+     - 1d917c5
+     - izoard_sw
+     - ECO, trial D2 (tree kept, 2,454 delay cells, 5 BUFx12f, 1 leaf moved)
+     - +2.8
+     - 0
+     - -22.2 (FF)
+     -
+     - 0
+     - 15,666; signoff-7.rst
+   * - signoff-7
+     - 1d917c5
+     - izoard_sw
+     - second ECO (nothing to swap)
+     - +2.8
+     - 0
+     - -22.2 (FF)
+     -
+     - 0
+     - 15,666; signoff-7.rst
+   * - signoff-7
+     - 1d917c5
+     - izoard_mre
+     - clock tree
+     - -9.4
+     - -32
+     - +3.0 (FF)
+     -
+     -
+     - signoff-7.rst
+   * - signoff-7
+     - 1d917c5
+     - izoard_mre
+     - global route
+     - +0.8
+     - 0
+     - -13.8 (FF)
+     - 0
+     -
+     - signoff-7.rst
+   * - signoff-7
+     - 1d917c5
+     - izoard_mre
+     - detailed route
+     - -9.1
+     - -176
+     - -7.6 (FF)
+     -
+     - 0
+     - signoff-7.rst
+   * - signoff-7
+     - 1d917c5
+     - izoard_mre
+     - ECO (2 clock delay buffers, 116 SLVT, 107 delay cells)
+     - -2.8
+     - -23
+     - +3.2 (FF)
+     -
+     - 101
+     - signoff-7.rst
+   * - signoff-7
+     - 1d917c5
+     - izoard_mre
+     - second ECO (22 SLVT, 3 delay cells)
+     - 0.0
+     - 0
+     - +6.0 (FF)
+     -
+     - 0
+     - 2,130; signoff-7.rst

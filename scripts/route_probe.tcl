@@ -3,7 +3,7 @@
 # Loads a level's routed stage database (PROBE_DB), takes the wires out of
 # the first 20 two-pin data nets and changes nothing else, then routes
 # globally and runs one detailed-route iteration. In the seventh pass this
-# stopped on 20 pins without access points (DRT-1231) on the route stage's
+# stopped on pins without access points (DRT-1231) on the route stage's
 # database, and on the first ECO's database too, which is why the partition's
 # ECO routes every data net again (runs/signoff-7.rst). Run as a stage would
 # be, with PROBE_OUT for the marker report.

@@ -229,9 +229,9 @@ set eco_clock_slew_limit 55            ;# ps
 # at 9,468, where the first pass's route of every net had ended at 0. The
 # router does not route a few nets again among wires that it reads from the
 # database: with 20 two-pin data nets taken out of the route stage's
-# database and nothing else changed, it stopped on 20 pins without access
-# points (DRT-1231), and on the first ECO's database it stopped too
-# (runs/signoff-7.rst). The second pass therefore only swaps cells to their
+# database and nothing else changed, it stopped on pins without access
+# points (DRT-1231) within the first fifth of its first iteration, and on
+# the first ECO's database it stopped too (runs/signoff-7.rst). The second pass therefore only swaps cells to their
 # SLVT twins, which needs no routing.
 if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2"} {
   set eco_hold_rounds 0

@@ -12,17 +12,16 @@ the board can turn off behind clamps in the always-on top (`izoard_mre`).
 
 ![izoard_mre floorplan](doc/layout.png)
 
-The routed top with the routed partition merged in (sixth pass, run
-signoff-6, layout of the flow of commit 8c404df; the picture's caption
-names cecd03b, the commit checked out when it was drawn, which changed only
-a run record), drawn by `scripts/layout_image.py` from the final GDS and
+The routed top with the routed partition merged in (seventh pass, run
+signoff-7, layout of the flow of commit 1d917c5, which the picture's
+caption names), drawn by `scripts/layout_image.py` from the final GDS and
 DEF of both levels, as `make final` does in
 `build/izoard_mre/reports/layout.png`: the always-on west column with the
 two lanes and their session macros, the partition `izoard_sw` with its
 eight buffer banks, four punt FIFO macros and standard cells shaded by
 unit, the east clamp strip and the north and south bands, and the M8 rows
 and M9 straps faint. The routing of the same layout is in
-`runs/signoff-6-routing.png`.
+`runs/signoff-7-routing.png`.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`, `power_intent.upf`), the RTL in
@@ -37,51 +36,56 @@ freeze"), with one change since, the unused `sw_idle` port removed for a
 review finding. RTL coverage runs in CI. Every miss is listed in
 `signoff/pending` with its figure.
 
-The sixth pass (runs/signoff-6.rst) rebuilt both levels from an empty
-build folder with the partition's M5 and M6 straps at half their pitch
-(cut back in the write port's channel, where the full grid overflowed
-global routing) and a second ECO pass at both levels. Each level had a
-whole sign-off run (`signoff run -j 8 --record`) on the layouts of the
-flow of 8c404df.
+The seventh pass (runs/signoff-7.rst) kept the sixth pass's partition up
+to its route stage and took its first ECO through four trials; the one
+taken keeps the clock tree's wires through the ECO's route of every data
+net, costs hold chains at macro pins with the macro's load, and repeats
+with BUFx12f cells. The top was rebuilt on the partition's new views with
+a buffer for its stray reset synchronizer. Each level had a whole
+sign-off run (`signoff run -j 8 --record`) on the layouts of the flow of
+1d917c5.
 
-- Partition: `SIGNOFF FAIL izoard_sw`. IR drop is now met, VDD_SW 0.29%
-  and VSS 0.32% against its 0.4% (0.62% and 0.53% in the fifth pass), and
-  the run failed on that check only because its pending row no longer
-  failed (the row is removed). Clocks failed: clock slew 62.6 ps on 2 of
-  24,518 register clock pins against 60 ps (port skew 39.7 ps passes); the
-  row is added. Open: setup -10.2 ps at SS on 1 endpoint (write port into
-  bank 1's write data), hold -12.7 ps at FF on 96 (write-lane bank data
-  registers into their neighbours' scan inputs), 46 slew pins up to
-  548 ps. DRC, LVS, routing, equivalence, gate-level runs, mutants,
-  coverage, power and constraints pass.
-- Top: `SIGNOFF FAIL izoard_mre`. Setup (+5.7 ps) and hold (+2.9 ps) are
-  met in every mode and corner and no pin breaks the slew limit; those
-  checks failed only on their stale pending rows, now removed. Clocks
-  failed on one pin: the reset synchronizer's register in the south band
-  sees 96.3 ps of clock slew, since it hangs directly on a branch net about
-  108 um from its driver. IR drop: VDD 1.06%, VDD_SW 0.69%, VSS 2.06% at
-  `u_sw`'s centre line, where the check draws the whole partition's
-  current (retried this pass, unchanged, so it stays a `tool:` row with
-  `make check-ir-spread` standing in: VDD 1.26%, VDD_SW 1.05%, VSS
-  1.01%). The goals `width_um` and `height_um` are still not measured by
-  the command (it measures the die at 172.0 x 344.0 um).
+- Partition: `SIGNOFF OPEN izoard_sw` (24 passed; open: slack, clocks,
+  electrical). Setup is met in every mode and corner (+2.8 ps; -10.2 ps in
+  the sixth pass). Hold: -18.6 ps at FF on 4 of 51,390 endpoints (96 in
+  the sixth pass), at the mirror ports' valid registers, which the ECO
+  left because a delay chain with its margin would have cost more than
+  their setup slack. Slew: 56 pins over 320 ps, worst 474.5 ps (548 ps
+  before), at the write lanes' bank data registers. Clocks: clock slew
+  129.2 ps on 3 pins and port skew 50.7 ps against 47.15 ps; both are the
+  route stage's tree, which the ECO now keeps (the sixth pass's ECO had
+  routed the tree again, which mended these by chance and moved hold by
+  up to 30 ps). IR drop VDD_SW 0.31%, VSS 0.30%, met. DRC, LVS, routing,
+  equivalence, gate-level runs, mutants, coverage, power and constraints
+  pass.
+- Top: `SIGNOFF OPEN izoard_mre` (26 passed; open: ir, levels, goals).
+  Setup +6.0 ps and hold +0.5 ps in every mode and corner, no slew pin
+  over the limit, and clocks now pass (the reset synchronizer's register
+  has a buffer of its own; 96.3 ps before). IR drop: VDD 1.06%, VDD_SW
+  0.69%, VSS 2.06% at `u_sw`'s centre line, where the check draws the
+  whole partition's current (retried, unchanged, so it stays a `tool:`
+  row with `make check-ir-spread` standing in). The goals `width_um` and
+  `height_um` are still not measured by the command (it measures the die
+  at 172.0 x 344.0 um). Levels: the partition's run is open.
 
-The partition's first ECO routed every net again after its 735 delay
-cells, which moved the slack it had fixed (setup +2.0 to -97.2 ps). Its
-second ECO chose 360 delay cells and 13 repeaters, but their incremental
-route ended at 9,467 violations and a route of every net at 9,468, where
-the first pass's had ended at 0; the second pass was cut back to Vt swaps,
-which need no routing (setup back to -10.2 ps). The cause of the failing
-routes is not found yet.
+The partition's incremental ECO routes fail for a reason now found: the
+router, reading a routed database back, does not route a few data nets
+again among the data wires it keeps (`scripts/route_probe.tcl` stops on
+pins without access points with nothing else changed). Its ECO therefore
+routes every data net again, with the tree's wires kept, and its second
+pass only swaps cells.
 
-Flat timing over both levels (`make check-flat-timing`): func and iso
-fail on the partition's own -10.2 ps setup and -12.7 ps hold; the two
-levels' mean clk arrival is 9.8 ps apart at SS and 3.0 ps at FF. Shift
-fails on hold (-1.9 ps inside the partition) and on arrival (14.5 ps at
-SS). In shift the check times only the 2,619 partition registers that no
-clock gate holds (OpenSTA passes no edge through a gate whose enable is
-held at 1), so its shift figures cover part of the design. `make handoff`
-and the other checks are recorded in runs/signoff-6.rst.
+Flat timing over both levels (`make check-flat-timing`) passes in every
+mode: setup +2.8 ps at SS and hold +0.9 ps at FF in func and iso, shift
+met, every endpoint constrained, and the two levels' mean clk arrival
+0.9 ps apart at SS and 1.7 ps at FF. The partition's four hold misses
+start at its `mir0_ready` port and its input budget; in the chip the
+path from the top meets hold. The check now times the gated registers in
+shift too: it reads the sequential libraries with the clock gates' enable
+condition taken off their clock arc (`scripts/gate_arc_lib.py`), which
+OpenSTA read as unknown with scan_en at 1 and so left 39,885 endpoints
+untimed in the sixth pass. The other checks, `make handoff` and the read
+back of its views are recorded in runs/signoff-7.rst.
 
 ## Targets and results
 
@@ -91,27 +95,27 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition -10.2 ps (1 of 51,406 endpoints; the write port's lane register into the write data of bank 1); top +5.7 ps in every mode; flat timing: see check-flat-timing below | signoff-6, 8c404df | open (signoff/pending) |
-| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-6, 8c404df | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off: partition -12.7 ps at FF (96 of 51,390 endpoints, write-lane bank data registers into their neighbours' scan inputs), -4.8 ps at TT; top +2.9 ps, met | signoff-6, 8c404df | open at the partition (signoff/pending) |
-| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-6, 8c404df | open: partition slack, slew and clock slew; top clock slew on one pin, IR as a tool limit (signoff/pending) |
-| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off at the top meets setup and hold on every port; flat timing meets them at the tap inputs | signoff-6, 8c404df; make check-flat-timing | met at the top |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +2.8 ps, top +6.0 ps, met in every mode and corner at both levels; flat timing: see check-flat-timing below | signoff-7, 1d917c5 | met at both levels in sign-off |
+| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-7, 1d917c5 | met |
+| hold at SS and FF, 8 ps uncertainty | sign-off: partition -18.6 ps at FF (4 of 51,390 endpoints, the mirror ports' valid registers from `mir0_ready` and their own paths), -3.4 ps at TT on 2; top +0.5 ps, met | signoff-7, 1d917c5 | open at the partition (signoff/pending) |
+| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-7, 1d917c5 | open: partition hold, slew, clock slew and port skew; top IR as a tool limit (signoff/pending) |
+| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off at the top meets setup and hold on every port | signoff-7, 1d917c5 | met at the top |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
-| about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,188 synthesized (66,366 partition, 11,822 top) at depth 16 | signoff-6, 8c404df (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
-| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.5% of its core, the partition 62.7% of its own | signoff-6, 8c404df | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
+| about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,188 synthesized (66,366 partition, 11,822 top) at depth 16 | signoff-7, 1d917c5 (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
+| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.7% of its core, the partition 63.0% of its own | signoff-7, 1d917c5 | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
-| signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-6, 8c404df | closed |
-| SLVT at most 32% of cells | 459 of 100,303 standard cells in the engine (0.5%), 411 of them in the partition | make check-utilization, 8c404df | met |
+| signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-7, 1d917c5 | closed |
+| SLVT at most 32% of cells | 447 of 102,079 standard cells in the engine (0.4%), 302 of them in the partition | make check-utilization, 1d917c5 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
-| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.29%, VSS 0.32%; top VDD 1.06%, VDD_SW 0.69% (drawing the partition's 80.4 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-6 and make check-ir-spread, 8c404df | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
-| flat timing over both levels in every mode and corner | func and iso: setup -10.2 ps at SS and hold -12.7 ps at FF, both the partition's own paths; the two levels' mean clk arrival 9.8 ps apart at SS and 3.0 ps at FF (limit 10); shift: hold -1.9 ps at FF inside the partition, mean clk arrival 14.5 ps apart at SS (over the limit); in shift only registers that no clock gate holds are timed | make check-flat-timing, 8c404df | open (signoff/pending) |
+| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.31%, VSS 0.30%; top VDD 1.06%, VDD_SW 0.69% (drawing the partition's 80.4 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-7 and make check-ir-spread, 1d917c5 | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
+| flat timing over both levels in every mode and corner | passes in func, iso and shift: setup +2.8 ps at SS, hold +0.9 ps at FF, 0 unconstrained endpoints; the two levels' mean clk arrival 0.9 ps apart at SS and 1.7 ps at FF (limit 10) | make check-flat-timing, 1d917c5 | met |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
-| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, 8c404df | met |
-| scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, 8c404df | met |
-| RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff-6, 8c404df | met; in CI (make signoff-coverage) |
-| mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | signoff-6, 8c404df | met |
+| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, 1d917c5 | met |
+| scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, 1d917c5 | met |
+| RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff-7, 1d917c5 | met; in CI (make signoff-coverage) |
+| mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | signoff-7, 1d917c5 | met |
 
 ## Tools
 
