@@ -558,9 +558,10 @@ sign-off reports (runs/signoff-7.rst), with their figures.
        check (the project's spread estimate gives 1.01%)
    * - partition
      - hold at FF
-     - -18.6 ps, 4 of 51,390 endpoints, from ``mir0_ready`` and at the
-       mirror ports' valid registers; flat timing over both levels meets
-       hold (+0.9 ps at FF)
+     - -18.6 ps, 4 of 51,390 endpoints, all from input ports
+       (``mir0_ready`` and ``mir1_ready`` into the mirror ports' valid
+       registers, ``scan_in[16]`` into a copy-queue scan input); flat
+       timing over both levels meets hold (+0.9 ps at FF)
    * - partition
      - slew at SS
      - 56 pins, worst 474.5 ps, at the write lanes' bank data registers

@@ -152,9 +152,11 @@ list of that commit, whose rows still gave the sixth pass's figures) ended
      - +2.8 ps, met in every mode and corner
    * - hold at FF
      - -12.7 ps, 96 endpoints
-     - -18.6 ps, 4 of 51,390 endpoints (53.4 ps in all), ``mir0_ready``
-       into ``gen_mirror[0].u_mirror_port.skid_valid_q`` and the mirror
-       ports' valid registers; -3.4 ps at TT on 2
+     - -18.6 ps, 4 of 51,390 endpoints (53.4 ps in all), all from input
+       ports: ``mir0_ready`` and ``mir1_ready`` into three mirror-port
+       valid registers (-18.6, -16.2, -15.4 ps) and ``scan_in[16]`` into
+       ``gen_copy[2].u_copy_queue`` ``entry_q[44]`` SI (-3.1 ps); -3.4 ps
+       at TT on 2
    * - slew over 320 ps at SS
      - 46 pins, worst 548 ps
      - 56 pins, worst 474.5 ps (``bank_data_q[78]`` D of write lane 1);
@@ -240,8 +242,8 @@ and 9.8 ps.
      - -0.9 / +1.7 ps
 
 All three modes pass, with 0 unconstrained endpoints. The partition's
-hold misses at sign-off start at its ``mir0_ready`` input and its input
-budget; from the top's real path they meet hold.
+four hold misses at sign-off all start at its input ports and their
+budgets; from the top's real paths they meet hold.
 
 - ``check-ir-spread`` (estimate, the partition's 80.4 mW spread over its
   675 VDD_SW and 660 VSS via arrays): VDD 1.26%, VDD_SW 1.05%, VSS 1.01%,

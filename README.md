@@ -48,9 +48,10 @@ sign-off run (`signoff run -j 8 --record`) on the layouts of the flow of
 - Partition: `SIGNOFF OPEN izoard_sw` (24 passed; open: slack, clocks,
   electrical). Setup is met in every mode and corner (+2.8 ps; -10.2 ps in
   the sixth pass). Hold: -18.6 ps at FF on 4 of 51,390 endpoints (96 in
-  the sixth pass), at the mirror ports' valid registers, which the ECO
-  left because a delay chain with its margin would have cost more than
-  their setup slack. Slew: 56 pins over 320 ps, worst 474.5 ps (548 ps
+  the sixth pass), all from input ports: three at the mirror ports' valid
+  registers, which the ECO left because a delay chain with its margin
+  would have cost more than their setup slack, and one copy-queue scan
+  input (-3.1 ps). Slew: 56 pins over 320 ps, worst 474.5 ps (548 ps
   before), at the write lanes' bank data registers. Clocks: clock slew
   129.2 ps on 3 pins and port skew 50.7 ps against 47.15 ps; both are the
   route stage's tree, which the ECO now keeps (the sixth pass's ECO had
@@ -79,8 +80,8 @@ Flat timing over both levels (`make check-flat-timing`) passes in every
 mode: setup +2.8 ps at SS and hold +0.9 ps at FF in func and iso, shift
 met, every endpoint constrained, and the two levels' mean clk arrival
 0.9 ps apart at SS and 1.7 ps at FF. The partition's four hold misses
-start at its `mir0_ready` port and its input budget; in the chip the
-path from the top meets hold. The check now times the gated registers in
+start at its input ports and their budgets; in the chip the paths from
+the top meet hold. The check now times the gated registers in
 shift too: it reads the sequential libraries with the clock gates' enable
 condition taken off their clock arc (`scripts/gate_arc_lib.py`), which
 OpenSTA read as unknown with scan_en at 1 and so left 39,885 endpoints
@@ -97,7 +98,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 |---|---|---|---|
 | main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +2.8 ps, top +6.0 ps, met in every mode and corner at both levels; flat timing: see check-flat-timing below | signoff-7, 1d917c5 | met at both levels in sign-off |
 | host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-7, 1d917c5 | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off: partition -18.6 ps at FF (4 of 51,390 endpoints, the mirror ports' valid registers from `mir0_ready` and their own paths), -3.4 ps at TT on 2; top +0.5 ps, met | signoff-7, 1d917c5 | open at the partition (signoff/pending) |
+| hold at SS and FF, 8 ps uncertainty | sign-off: partition -18.6 ps at FF (4 of 51,390 endpoints, all from input ports: three mirror-port valid registers and one copy-queue scan input), -3.4 ps at TT on 2; top +0.5 ps, met; flat timing +0.9 ps at FF | signoff-7, 1d917c5 | open at the partition (signoff/pending) |
 | modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-7, 1d917c5 | open: partition hold, slew, clock slew and port skew; top IR as a tool limit (signoff/pending) |
 | tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off at the top meets setup and hold on every port | signoff-7, 1d917c5 | met at the top |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
