@@ -60,6 +60,78 @@ if {[info exists eco_partition_balance] && $eco_partition_balance} {
   puts "eco: [llength $balance_buffers] clock delay buffers to balance the partition"
 }
 
+# LATE CLOCKS
+# The tree stage judges its leaves on placement parasitics. In the seventh
+# pass the leaf of mirror ports 0 and 1's valid registers, fed over 140 um of
+# wire from its branch, read 41 ps earlier so at FF than on the extraction,
+# and clocked them 51 ps after the port registers' mean at FF against the
+# 47.15 ps port skew limit; a leaf of four status counters was as late. A
+# register whose clock arrives more than eco_late_clock_limit after the mean
+# of the registers' clocks at some corner has the buffers from its leaf up
+# swapped to their SLVT twins, one level a round, for eco_late_clock_levels
+# levels. A swap keeps every wire and the extraction, so the setup swaps and
+# the hold below are judged with the new clocks.
+proc swap_late_clocks {limit levels} {
+  set swapped {}
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    for {set level 0} {$level < $levels} {incr level} {
+      lassign [::clock_arrival::measure $name] - pins means
+      if {![dict size $means]} {
+        break
+      }
+      set buffers {}
+      dict for {pin corners} $pins {
+        set late 0
+        dict for {corner time} $corners {
+          set gap [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+          if {$gap > $limit} {
+            set late 1
+          }
+        }
+        if {!$late} {
+          continue
+        }
+        # Up the tree from the register's clock pin, level + 1 buffers.
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set up 0} {$up <= $level} {incr up} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} {
+            break
+          }
+          set inst [$driver getInst]
+          if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            break
+          }
+          if {$up == $level} {
+            dict set buffers [$inst getName] $inst
+          }
+          set net [[$inst findITerm A] getNet]
+        }
+      }
+      set count 0
+      dict for {buffer inst} $buffers {
+        set master [[$inst getMaster] getName]
+        set fast [string map {_ASAP7_75t_L _ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_SL} $master]
+        if {$fast ne $master && [get_lib_cells -quiet */$fast] ne ""} {
+          replace_cell [get_cells $buffer] $fast
+          lappend swapped $buffer
+          incr count
+        }
+      }
+      puts "eco: $name, level $level above the late registers, $count clock buffers to SLVT"
+      if {$count == 0} {
+        break
+      }
+    }
+  }
+  return $swapped
+}
+set late_clocks {}
+if {[info exists eco_late_clock_limit]} {
+  set late_clocks [swap_late_clocks $eco_late_clock_limit $eco_late_clock_levels]
+}
+
 # VT SWAP
 # An SLVT cell has its LVT twin's footprint and pins, so a swap leaves every
 # wire, and the extraction, as it is. Each round swaps the cells whose output
@@ -112,6 +184,59 @@ if {$eco_vt_swap} {
 }
 puts "eco: $swapped cells swapped to SLVT"
 
+# SLEW SWAPS
+# A level may swap the drivers of nets whose loads exceed the slew limit to
+# their SLVT twins (eco_slew_swap), which needs no routing: a second pass
+# cannot route repeaters among the wires that it reads back, and the first
+# pass's route of every net lengthens some nets again (seventh pass: 56 pins
+# over 320 ps at SS after it, none of their nets over 220 ps at the route
+# stage). A driver keeps its Vt while a load of its net has less hold slack
+# than eco_slew_hold_guard.
+set slew_swapped 0
+if {[info exists eco_slew_swap] && $eco_slew_swap} {
+  if {[info exists eco_slew_limit]} {
+    set_max_transition $eco_slew_limit [current_design]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    set fast [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master]
+    if {$fast eq $master || [get_lib_cells -quiet */$fast] eq ""} {
+      continue
+    }
+    set safe 1
+    foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slack [get_property $load slack_min]
+      if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6 && $slack < $eco_slew_hold_guard} {
+        set safe 0
+      }
+    }
+    if {$safe} {
+      dict set drivers [$inst getName] $fast
+    }
+  }
+  dict for {name fast} $drivers {
+    replace_cell [get_cells $name] $fast
+    incr slew_swapped
+  }
+}
+puts "eco: $slew_swapped drivers of slow nets swapped to SLVT"
+
 # SLOW LEAVES
 # A leaf buffer whose registers see more clock slew on the extraction than
 # eco_clock_slew_limit is moved to the middle of its registers, so that the
@@ -119,6 +244,7 @@ puts "eco: $swapped cells swapped to SLVT"
 # column of eight write-lane registers 48 um tall gave two of them 62.6 ps
 # at TT against 60). They are found before any cell changes.
 set slow_leaves {}
+set split_leaves {}
 if {[info exists eco_clock_slew_limit]} {
   foreach port [clock_ports] {
     foreach net [clock_nets $port] {
@@ -127,7 +253,7 @@ if {[info exists eco_clock_slew_limit]} {
         continue
       }
       set sinks [flop_sinks $net]
-      if {[llength $sinks] == 0 || [llength $sinks] != [llength [$net getITerms]] - 1} {
+      if {[llength $sinks] == 0} {
         continue
       }
       set worst 0
@@ -137,7 +263,35 @@ if {[info exists eco_clock_slew_limit]} {
           set worst $slew
         }
       }
-      if {$worst > $eco_clock_slew_limit} {
+      if {$worst <= $eco_clock_slew_limit} {
+        continue
+      }
+      # Registers farther than eco_leaf_split_distance from the leaf get a
+      # leaf of their own, beside them and fed from the leaf's own input
+      # net (in the seventh pass three write-lane input registers 50 um
+      # north of their leaf saw 129 ps of clock slew at TT; the leaf also
+      # drives a dummy load, so it was not moved).
+      if {[info exists eco_leaf_split_distance]} {
+        lassign [pin_center $driver] driver_x driver_y
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set far {}
+        foreach sink $sinks {
+          lassign [pin_center $sink] sink_x sink_y
+          if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $eco_leaf_split_distance * $units} {
+            lappend far $sink
+          }
+        }
+        if {[llength $far]} {
+          lappend split_leaves [list [$driver getInst] $far]
+          puts [format "eco: leaf %s drives %d registers at up to %.1f ps of clock slew, %d of them far" \
+            [[$driver getInst] getName] [llength $sinks] $worst [llength $far]]
+          continue
+        }
+      }
+      if {[llength $sinks] != [llength [$net getITerms]] - 1} {
+        continue
+      }
+      if {1} {
         lappend slow_leaves [$driver getInst]
         puts [format "eco: leaf %s drives %d registers at up to %.1f ps of clock slew" \
           [[$driver getInst] getName] [llength $sinks] $worst]
@@ -235,6 +389,7 @@ if {$eco_slew_repeater ne ""} {
 set hold_cells {}
 set hold_inserted 0
 set hold_skipped 0
+set hold_bare 0
 if {$eco_hold_rounds > 0} {
   unset_case_analysis [get_ports scan_en]
   for {set round 0} {$round < $eco_hold_rounds} {incr round} {
@@ -289,8 +444,32 @@ if {$eco_hold_rounds > 0} {
         set setup 1e6
       }
       if {$setup < $cost + $eco_hold_setup_guard} {
-        incr hold_skipped
-        continue
+        # A chain for the miss alone, without the margin, where its setup
+        # allows that one and not the other (in the seventh pass three
+        # mirror-port valid registers missed hold by up to 18.9 ps from
+        # their ready inputs and were left, since a chain for the miss and
+        # the 10 ps margin cost more than their 66 to 90 ps of setup less
+        # the guard).
+        set bare [expr {-$slack}]
+        set chain {}
+        set cost 1e6
+        if {$bare > 0 && [info exists eco_hold_bare_fallback] && $eco_hold_bare_fallback} {
+          if {$heavy} {
+            set cost $driver_slow
+            if {$bare > $driver_fast} {
+              lassign [hold_chain [expr {$bare - $driver_fast}] $eco_hold_cells] chain cost
+              set cost [expr {$cost + $driver_slow}]
+            }
+            lappend chain $driver
+          } else {
+            lassign [hold_chain $bare $eco_hold_cells] chain cost
+          }
+        }
+        if {$setup < $cost + $eco_hold_setup_guard} {
+          incr hold_skipped
+          continue
+        }
+        incr hold_bare
       }
       foreach cell $chain {
         set net [$iterm getNet]
@@ -315,7 +494,7 @@ if {$eco_hold_rounds > 0} {
   }
   set_case_analysis 0 [get_ports scan_en]
 }
-puts "eco: $hold_inserted hold delay cells"
+puts "eco: $hold_inserted hold delay cells, $hold_bare inputs with a chain for the miss alone"
 
 set repeaters 0
 dict for {name net} $slew_nets {
@@ -348,7 +527,7 @@ dict for {name net} $slew_nets {
 puts "eco: $repeaters slew repeaters, $slew_skipped nets left for their loads' hold"
 
 if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0 &&
-    [llength $slow_leaves] == 0} {
+    [llength $slow_leaves] == 0 && [llength $split_leaves] == 0} {
   save_stage $stage
   extract_routed_parasitics $level_dir/$stage.spef $repair_corners
   report_layout $stage $repair_corners $started [list swapped_to_slvt $swapped hold_cells 0 \
@@ -387,6 +566,34 @@ foreach inst $slow_leaves {
   dict unset before [$inst getName]
   incr relocated
 }
+
+set split 0
+foreach entry $split_leaves {
+  lassign $entry leaf far
+  set x 0
+  set y 0
+  foreach sink $far {
+    lassign [pin_center $sink] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] ${stage}_split_$split]
+  set output [odb::dbNet_create $block ${stage}_split_${split}_net]
+  $output setSigType CLOCK
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $output
+  }
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  # The leaf counts as changed, so that its net, which no longer reaches
+  # the far registers, is routed again with the tree's other wires kept.
+  dict unset before [$leaf getName]
+  incr split
+}
+puts "eco: $split leaves split for their far registers"
 
 # Only new, moved and resized cells move, and every net of theirs is routed
 # again. They are legalized before the global router sees their pins.
@@ -613,6 +820,7 @@ save_stage $stage
 
 extract_routed_parasitics $level_dir/$stage.spef $repair_corners
 report_layout $stage $repair_corners $started [list drc_markers $markers antenna_rounds $rounds \
-  swapped_to_slvt $swapped hold_cells $hold_inserted slew_repeaters $repeaters route_retries $retries \
+  swapped_to_slvt $swapped slew_swaps $slew_swapped hold_cells $hold_inserted slew_repeaters $repeaters route_retries $retries \
   clock_balance_buffers [llength $balance_buffers] \
-  macro_clock_delays $delayed leaf_buffers_moved $relocated changed_cells [llength $changed]]
+  macro_clock_delays $delayed leaf_buffers_moved $relocated leaves_split $split \
+  late_clock_buffers [llength $late_clocks] hold_bare_chains $hold_bare changed_cells [llength $changed]]

@@ -222,6 +222,21 @@ set eco_leaf_distance 25               ;# um
 # corner is moved to their middle (one leaf in the sixth pass: 65.3 ps at SS,
 # 62.6 ps at TT against the 60 ps limit; the next ones read 49.9 ps at SS).
 set eco_clock_slew_limit 55            ;# ps
+# The ECO can also give a leaf's far registers a leaf of their own
+# (eco_leaf_split_distance, in um), for three write-lane input registers
+# 50 um from their leaf with 129 ps of clock slew at TT in the seventh pass.
+# It is left off: trial F1 of the eighth pass, with it at 25 um, ended at
+# -13.2 ps of setup after the second pass on bank write-data pins that no
+# split touched, and trial F2, the same without it, at +0.5 ps; the route
+# of every net differs from one trial to the next (runs/signoff-8.rst).
+# A register whose clock arrives this much after the registers' mean, at
+# some corner, has its leaf and then its leaf's parent swapped to SLVT (the
+# seventh pass's late leaves: 58 ps after the mean at FF on the extraction).
+set eco_late_clock_limit 45            ;# ps
+set eco_late_clock_levels 2
+# A hold miss whose chain with the margin costs more setup than the register
+# has gets a chain for the miss alone.
+set eco_hold_bare_fallback 1
 
 # ECO SECOND PASS
 # In the sixth pass the second pass's route of its 360 delay cells and 13
@@ -237,4 +252,10 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2"} {
   set eco_hold_rounds 0
   set eco_slew_repeater ""
   unset -nocomplain eco_clock_slew_limit
+  # Its clock swaps would move hold with no delay cells to follow.
+  unset -nocomplain eco_late_clock_limit
+  # The drivers of nets that the first pass's route left over the slew
+  # limit go to SLVT (in a probe on the seventh pass's final database, 56
+  # pins over 320 ps at SS fell to 45, the worst from 474.5 to 449.3 ps).
+  set eco_slew_swap 1
 }
