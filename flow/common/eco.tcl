@@ -26,6 +26,23 @@ foreach corner $repair_corners {
 }
 report_layout ${stage}_initial $repair_corners $started
 
+# KEPT GUIDES
+# A level may keep the route stage's global-route guides of every net that
+# no change touches (eco_keep_guides): the global router then routes only
+# the changed nets, and the detailed router routes every net whose wires
+# were taken out along its old guide. A route of every net on fresh guides
+# drew some long nets twice as long as the route stage had them (seventh and
+# eighth passes: a write-lane net of 125 um from 33.7 fF of wire and 252 ps
+# of slew at the route stage to 60.4 fF and 944 ps). The incremental route
+# starts before any change, so that it sees every net that one touches.
+set keep_guides [expr {[info exists eco_keep_guides] && $eco_keep_guides}]
+if {$keep_guides} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
 # PARTITION CLOCK BALANCE
 # A level that holds a hardened partition balances its registers against the
 # partition's mean clock arrival once more, here on the extraction. The tree
@@ -728,10 +745,14 @@ puts "eco: [llength $changed] new or resized cells, [llength $beside] cells besi
 # stage (GRT-0703). The top's bands hold more wire than their global-route
 # cells allow, so the route can end with overflow there (GRT-0116), which
 # the detailed router then clears around the wires that stay.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {$keep_guides} {
+  global_route -end_incremental
+} else {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50 -allow_congestion
 }
-global_route -congestion_iterations 50 -allow_congestion
 
 # DETAILED ROUTE
 proc drc_markers {report} {

@@ -200,6 +200,12 @@ set eco_neighbour_reach 0.3            ;# um
 # of registers that no change touched, and after four attempts ended at
 # 8,894 violations. The partition's ECO therefore routes every net again.
 set eco_full_reroute 1
+# Every data net is routed again along the route stage's own guides, which
+# the ECO keeps for every net that no change touches. In the eighth pass
+# this left the first ECO at -0.3 ps of setup and +2.1 ps of hold (trial G)
+# where the same ECO on fresh guides had ended at -57.6 and -5.0 ps (trial
+# F2), and 7 slew pins over the limit against 88 (runs/signoff-8.rst).
+set eco_keep_guides 1
 # The full route moved the slack that the delay cells had fixed (setup
 # +10.8 to -6.7 ps, hold to -9.3 ps in the fifth pass), so a second pass
 # (eco2) judges the first one's extraction and routes only its own changes.
