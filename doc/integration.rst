@@ -15,29 +15,30 @@ the specification. These notes say what the chip top must provide, what it
 receives, and how the views were checked.
 
 Every figure below names the run that made it. The figures marked
-"pass 7" come from the seventh layout pass: ``make handoff`` on the layout
-of the flow of commit 1d917c5, with the top's ``final.odb`` c0a9d16d597b
-and the partition's 921740c2ee38, and the sign-off reports of that pass
-(runs/signoff-7.rst). Figures marked "pass 6" come from the sixth pass
-(runs/signoff-6.rst) and figures marked "pass 5" from the fifth
-(runs/signoff-5.rst); they were not read again from the seventh pass's
-views. The pin map and bump map did not change between these passes.
-Figures still marked "pass 4" come from the fourth pass (outline 167 x 334
-um) and were not measured again. Where a generated report holds a figure,
-the report is named, and the report of the final run is the reference.
+"pass 8" come from the eighth layout pass: ``make handoff`` on the layout
+of the flow of commit 40a04c2 (read back at commit 55d5b86, which changes
+only a pending row), with the top's ``final.odb`` 4cf634e7a953 and the
+partition's 5d3b734dee93, and the sign-off reports of that pass
+(runs/signoff-8.rst). Figures marked "pass 7" come from the seventh pass
+(runs/signoff-7.rst), "pass 6" from the sixth (runs/signoff-6.rst) and
+"pass 5" from the fifth (runs/signoff-5.rst); they were not read again
+from the eighth pass's views. The pin map and bump map did not change
+between these passes. Figures still marked "pass 4" come from the fourth
+pass (outline 167 x 334 um) and were not measured again. Where a
+generated report holds a figure, the report is named, and the report of
+the final run is the reference.
 
-Read-back of pass 7 (``build/handoff/reports/readback.txt``): 32
-interface checks compared, 24 differ by more than 10 ps, as in pass 6. The
-abstract is optimistic for inputs: in setup by 20 to 35 ps (tap inputs,
-mirror ready inputs, ``scan_in``, the sequencer; ``punt_ready`` within
-1 ps) and in hold by 32 to 51 ps,
-while for outputs it is within 8 ps in setup and pessimistic in hold by
-24 to 53 ps, except the punt outputs, 49 ps optimistic in hold. The reset
-inputs read 175 and 428 ps optimistic in setup. The flat side of this
-comparison reads the kit's sequential libraries as they are, so in
-``shift`` it does not time registers behind a clock gate (the limit that
-``make check-flat-timing`` now works round); its ``shift`` rows cover the
-ungated registers only.
+Read-back of pass 8 (``build/handoff/reports/readback.txt``): 32
+interface checks compared, 24 differ by more than 10 ps, as in passes 6
+and 7. The abstract is optimistic for inputs: in setup by 21 to 35 ps (tap
+inputs, mirror ready inputs, ``scan_in``, the sequencer; ``punt_ready``
+within 1 ps) and in hold by 31 to 44 ps, while for outputs it is within
+8 ps in setup and pessimistic in hold by 34 to 49 ps, except the punt
+outputs, 49 ps optimistic in hold. The reset inputs read 159 and 426 ps
+optimistic in setup. The flat side of this comparison reads the kit's
+sequential libraries as they are, so in ``shift`` it does not time
+registers behind a clock gate (the limit that ``make check-flat-timing``
+works round); its ``shift`` rows cover the ungated registers only.
 
 Hand-off views
 --------------
@@ -542,8 +543,8 @@ and are listed apart.
 What is not signed off
 ----------------------
 
-Pass 7 is not signed off at either level. These are the open items of its
-sign-off reports (runs/signoff-7.rst), with their figures.
+Pass 8 is not signed off at either level. These are the open items of its
+sign-off reports (runs/signoff-8.rst), with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -551,32 +552,26 @@ sign-off reports (runs/signoff-7.rst), with their figures.
 
    * - level
      - check
-     - pass 7
+     - pass 8
    * - top
      - static IR drop
      - VSS 2.06% at ``u_sw``'s centre line against 2.0%, a limit of the
-       check (the project's spread estimate gives 1.01%)
-   * - partition
-     - hold at FF
-     - -18.6 ps, 4 of 51,390 endpoints, all from input ports
-       (``mir0_ready`` and ``mir1_ready`` into the mirror ports' valid
-       registers, ``scan_in[16]`` into a copy-queue scan input); flat
-       timing over both levels meets hold (+0.9 ps at FF)
+       check (the project's spread estimate is in runs/signoff-8.rst)
    * - partition
      - slew at SS
-     - 56 pins, worst 474.5 ps, at the write lanes' bank data registers
+     - 7 pins, worst 389.5 ps, all on one write-lane input net to its bank
+       data registers; none at TT or FF
    * - partition
-     - clock slew at TT, port skew
-     - 129.2 ps against 60 ps on 3 pins; port skew 50.7 ps against
-       47.15 ps on 4 port registers
+     - clock slew at TT
+     - 121.9 ps against 60 ps on 3 write-lane input registers
    * - both
      - power in ``iso`` mode
      - not analysed
 
-The top's setup (+6.0 ps) and hold (+0.5 ps) are met in every mode and
-corner in pass 7, the partition's setup (+2.8 ps) too, flat timing passes
-in every mode, and the partition's static IR drop is within its share
-(VDD_SW 0.31%, VSS 0.30%).
+Setup and hold are met in every mode and corner at both levels in pass 8
+(top +2.4 and +2.5 ps, partition +2.7 and +4.9 ps), port skew passes at
+both, and the partition's static IR drop is within its share (VDD_SW
+0.31%, VSS 0.30%). Flat timing is in runs/signoff-8.rst.
 
 What the chip top provides
 --------------------------

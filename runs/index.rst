@@ -610,3 +610,93 @@ this file.
      -
      - 0
      - 2,130; signoff-7.rst
+   * - signoff-8 F2
+     - 991939b
+     - izoard_sw
+     - ECO (10 clock buffers and 0 cells to SLVT, 2,423 delay cells, 5 BUFx12f; fresh guides)
+     - -57.6
+     - -939
+     - -5.0 (FF)
+     -
+     - 0
+     - 15,664; signoff-8.rst
+   * - signoff-8 F2
+     - 991939b
+     - izoard_sw
+     - second ECO (98 SLVT, 17 slew drivers)
+     - +0.5
+     - 0
+     - -3.4 (FF)
+     -
+     - 0
+     - 15,664; signoff-8.rst
+   * - signoff-8 G
+     - 40a04c2
+     - izoard_sw
+     - ECO (as F2, route stage's guides kept)
+     - -0.3
+     - -0.3
+     - +2.1 (FF)
+     -
+     - 0
+     - 15,664; signoff-8.rst
+   * - signoff-8 G
+     - 40a04c2
+     - izoard_sw
+     - second ECO (1 SLVT, 1 slew driver)
+     - +2.7
+     - 0
+     - +4.9 (FF)
+     -
+     - 0
+     - 15,664; signoff-8.rst
+   * - signoff-8 G
+     - 40a04c2
+     - izoard_mre
+     - clock tree
+     - -4.4
+     - -8
+     - +3.0 (FF)
+     -
+     -
+     - signoff-8.rst
+   * - signoff-8 G
+     - 40a04c2
+     - izoard_mre
+     - global route
+     - +3.2
+     - 0
+     - +5.0 (FF)
+     - 0
+     -
+     - signoff-8.rst
+   * - signoff-8 G
+     - 40a04c2
+     - izoard_mre
+     - detailed route
+     - -4.2
+     - -4
+     - -3.5 (FF)
+     -
+     - 0
+     - signoff-8.rst
+   * - signoff-8 G
+     - 40a04c2
+     - izoard_mre
+     - ECO (3 clock delay buffers, 24 SLVT, 106 delay cells)
+     - -0.5
+     - -1
+     - +5.2 (FF)
+     -
+     - 0
+     - signoff-8.rst
+   * - signoff-8 G
+     - 40a04c2
+     - izoard_mre
+     - second ECO (3 SLVT, 5 delay cells)
+     - -1.0
+     - -1
+     - +6.2 (FF)
+     -
+     - 0
+     - 2,125; signoff-8.rst
