@@ -198,3 +198,47 @@ to SLVT and 106 + 5 delay cells in the two ECO passes, 0 markers).
 Flow timing of the final stage reads -48.8 ps of setup at the top, on
 ``u_sw/scan_en``: the flow times with ``scan_en`` free, and sign-off holds
 it constant in every mode.
+
+Project checks and hand-off (layouts of 40a04c2)
+------------------------------------------------
+
+``make checks`` was first started twice at once by mistake; the two runs
+wrote the top's scan simulation into the same folder, and one stopped on
+a syntax error in the compiled simulation. Both were stopped, and the
+checks were run again alone: ``check-scan`` in one make, the other five
+targets in a second one beside it.
+
+- check-flat-timing passes in func, iso and shift: setup +2.7 ps at SS
+  (``u_sw/u_write_port.data_stripe_q`` to ``u_bank1_hi/wd_in[111]``), hold
+  +3.0 ps at FF (``tap1_data[7]`` to ``u_lane1.stage1_data_q[7]``), 0
+  unconstrained endpoints; mean clk arrival of the partition's registers
+  minus the top's -3.9 ps at SS and +1.7 ps at FF (limit 10). In F2's
+  layout it had failed on the partition's -3.4 ps hold miss.
+- check-reset and check-isolation pass (17 control outputs known at all
+  8,193 samples; every clamped output low at all 1,692 samples, 196
+  decisions while isolated, 300 in all as predicted).
+- check-utilization passes: partition 63.0%, engine 52.7%; SLVT 314 of
+  86,913 cells in the partition, 342 of 102,007 in the engine (0.3%).
+- check-ir-spread passes (estimate): VDD 1.26%, VDD_SW 1.05%, VSS 1.01%
+  with the partition's 80.6 mW spread over its via arrays.
+- check-scan: the partition's 18 chains pass (24,480 flops, 4,262 shift
+  cycles), and the engine's 22 chains pass on both final netlists (27,716
+  flops, longest 1,410).
+
+``make handoff`` built every view and read them back
+(``build/handoff/reports/readback.txt``): 32 interface checks, 24 differ
+by more than 10 ps, as in the sixth and seventh passes; the figures are
+in doc/integration.rst.
+
+Open and next
+-------------
+
+Open at the partition: clock slew on the 3 far write-lane input
+registers (121.9 ps at TT) and the slew of one write-lane net at SS (7
+pins, 389.5 ps). At the top: the ir check's VSS reading (``tool:``), the
+partition's open run (levels) and the goals' names. Next, in order: the
+leaf split again, now on kept guides, where a trial's routes no longer
+differ from the route stage's; a repeater for ``in_data_q[136]`` at its
+far cluster of loads, the near loads left on the driver, so that the hold
+guard applies only to the loads that it drives; then one whole run of each
+level.
