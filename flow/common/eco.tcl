@@ -362,11 +362,13 @@ proc hold_chain {need cells} {
 # Long nets that global routing sent round the write port reach their far
 # registers with up to twice the slew limit, and repair before routing saw
 # them only in part. Such a net gets a buffer halfway between its driver and
-# its loads, which then drives them all. The wire it saves makes the data
-# faster, so a net keeps its wire while any load has less hold slack than the
-# guard. Nets are chosen on the extraction, ahead of the hold cells.
+# its loads, which then drives them. The wire it saves makes the data faster,
+# so a load that keeps less hold slack than the guard stays on the driver's
+# wire, and a net all of whose loads do keeps its wire whole. Nets are chosen
+# on the extraction, ahead of the hold cells.
 set slew_nets {}
 set slew_skipped 0
+set slew_split 0
 if {$eco_slew_repeater ne ""} {
   # A level may choose the nets below the limit (eco_slew_limit, in ps),
   # since a route of every net lengthens some of them again.
@@ -388,17 +390,30 @@ if {$eco_slew_repeater ne ""} {
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $slew_nets [$net getName]]} {
       continue
     }
-    set safe 1
+    # A load that keeps less hold slack than the guard stays on the driver,
+    # and the repeater drives the others: in the eighth pass a write-lane
+    # net with two loads 43 um south of its driver at 47 ps of hold at FF
+    # and six 25 to 55 um north at 97 to 104 ps kept its whole wire, and
+    # its north loads 389.5 ps of slew at SS.
+    set held {}
+    set safe 0
     foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
       set slack [get_property $load slack_min]
       if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6 && $slack < $eco_slew_hold_guard} {
-        set safe 0
+        lappend held [sta::sta_to_db_pin $load]
+      } else {
+        incr safe
       }
     }
-    if {$safe} {
-      dict set slew_nets [$net getName] $net
-    } else {
+    if {$safe == 0} {
       incr slew_skipped
+      continue
+    }
+    dict set slew_nets [$net getName] [list $net $held]
+    if {[llength $held]} {
+      incr slew_split
+      puts [format "eco: net %s keeps %d loads under the hold guard on its driver, its repeater drives %d" \
+        [$net getName] [llength $held] $safe]
     }
   }
 }
@@ -514,12 +529,27 @@ if {$eco_hold_rounds > 0} {
 puts "eco: $hold_inserted hold delay cells, $hold_bare inputs with a chain for the miss alone"
 
 set repeaters 0
-dict for {name net} $slew_nets {
+dict for {name entry} $slew_nets {
+  lassign $entry net held
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     continue
   }
-  set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  # The loads are read now, so that a delay cell put in above takes its
+  # input's place.
+  set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] && [lsearch -exact $held $load] < 0 ? $load : [continue]}}]
+  # A held load that got delay cells above leaves the net whole, so that
+  # its chain stays on the driver.
+  set chained 0
+  foreach load $held {
+    if {[$load getNet] ne $net} {
+      set chained 1
+    }
+  }
+  if {$chained || [llength $loads] == 0} {
+    incr slew_skipped
+    continue
+  }
   set x 0
   set y 0
   foreach load $loads {
@@ -541,7 +571,7 @@ dict for {name net} $slew_nets {
   $buffer setPlacementStatus PLACED
   incr repeaters
 }
-puts "eco: $repeaters slew repeaters, $slew_skipped nets left for their loads' hold"
+puts "eco: $repeaters slew repeaters, $slew_split of them for part of their loads, $slew_skipped nets left for their loads' hold"
 
 if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0 &&
     [llength $slow_leaves] == 0 && [llength $split_leaves] == 0} {

@@ -228,13 +228,15 @@ set eco_leaf_distance 25               ;# um
 # corner is moved to their middle (one leaf in the sixth pass: 65.3 ps at SS,
 # 62.6 ps at TT against the 60 ps limit; the next ones read 49.9 ps at SS).
 set eco_clock_slew_limit 55            ;# ps
-# The ECO can also give a leaf's far registers a leaf of their own
-# (eco_leaf_split_distance, in um), for three write-lane input registers
-# 50 um from their leaf with 129 ps of clock slew at TT in the seventh pass.
-# It is left off: trial F1 of the eighth pass, with it at 25 um, ended at
-# -13.2 ps of setup after the second pass on bank write-data pins that no
-# split touched, and trial F2, the same without it, at +0.5 ps; the route
-# of every net differs from one trial to the next (runs/signoff-8.rst).
+# A leaf's registers farther than this from it get a leaf of their own,
+# beside them and fed from the leaf's input (three write-lane input
+# registers 47 to 52 um from their leaf, which also drives a dummy load,
+# read 121.9 ps of clock slew at TT in the eighth pass). Its first trial, on
+# fresh guides, ended at -13.2 ps of setup after the second pass on bank
+# write-data pins that no split touched; on kept guides (ninth pass, trial
+# H1) the second pass ended at +2.6 ps and those registers' clock slew at
+# 11 ps at SS, against +2.5 ps for the same ECO without the split (H2).
+set eco_leaf_split_distance 25         ;# um
 # A register whose clock arrives this much after the registers' mean, at
 # some corner, has its leaf and then its leaf's parent swapped to SLVT (the
 # seventh pass's late leaves: 58 ps after the mean at FF on the extraction).
