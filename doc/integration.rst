@@ -15,26 +15,27 @@ the specification. These notes say what the chip top must provide, what it
 receives, and how the views were checked.
 
 Every figure below names the run that made it. The figures marked
-"pass 8" come from the eighth layout pass: ``make handoff`` on the layout
-of the flow of commit 40a04c2 (read back at commit 55d5b86, which changes
-only a pending row), with the top's ``final.odb`` 4cf634e7a953 and the
-partition's 5d3b734dee93, and the sign-off reports of that pass
-(runs/signoff-8.rst). Figures marked "pass 7" come from the seventh pass
-(runs/signoff-7.rst), "pass 6" from the sixth (runs/signoff-6.rst) and
-"pass 5" from the fifth (runs/signoff-5.rst); they were not read again
-from the eighth pass's views. The pin map and bump map did not change
-between these passes. Figures still marked "pass 4" come from the fourth
-pass (outline 167 x 334 um) and were not measured again. Where a
-generated report holds a figure, the report is named, and the report of
-the final run is the reference.
+"pass 9" come from the ninth layout pass: ``make handoff`` on the layout
+of the flow of commit e0e2279, with the top's ``final.odb`` c66c864c8dad
+and the partition's bfec21cb00ca, and the sign-off reports of that pass
+(runs/signoff-9.rst). Figures marked "pass 8" come from the eighth pass
+(runs/signoff-8.rst, flow of 40a04c2, top ``final.odb`` 4cf634e7a953,
+partition 5d3b734dee93), "pass 7" from the seventh (runs/signoff-7.rst),
+"pass 6" from the sixth (runs/signoff-6.rst) and "pass 5" from the fifth
+(runs/signoff-5.rst); they were not read again from the ninth pass's
+views. The pin map and bump map did not change between these passes.
+Figures still marked "pass 4" come from the fourth pass (outline 167 x
+334 um) and were not measured again. Where a generated report holds a
+figure, the report is named, and the report of the final run is the
+reference.
 
-Read-back of pass 8 (``build/handoff/reports/readback.txt``): 32
+Read-back of pass 9 (``build/handoff/reports/readback.txt``): 32
 interface checks compared, 24 differ by more than 10 ps, as in passes 6
-and 7. The abstract is optimistic for inputs: in setup by 21 to 35 ps (tap
+to 8. The abstract is optimistic for inputs: in setup by 20 to 34 ps (tap
 inputs, mirror ready inputs, ``scan_in``, the sequencer; ``punt_ready``
-within 1 ps) and in hold by 31 to 44 ps, while for outputs it is within
-8 ps in setup and pessimistic in hold by 34 to 49 ps, except the punt
-outputs, 49 ps optimistic in hold. The reset inputs read 159 and 426 ps
+within 2 ps) and in hold by 31 to 46 ps, while for outputs it is within
+8 ps in setup and pessimistic in hold by 38 to 53 ps, except the punt
+outputs, 48 ps optimistic in hold. The reset inputs read 162 and 427 ps
 optimistic in setup. The flat side of this comparison reads the kit's
 sequential libraries as they are, so in ``shift`` it does not time
 registers behind a clock gate (the limit that ``make check-flat-timing``
@@ -543,8 +544,8 @@ and are listed apart.
 What is not signed off
 ----------------------
 
-Pass 8 is not signed off at either level. These are the open items of its
-sign-off reports (runs/signoff-8.rst), with their figures.
+Pass 9 is not signed off at either level. These are the open items of its
+sign-off reports (runs/signoff-9.rst), with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -552,26 +553,24 @@ sign-off reports (runs/signoff-8.rst), with their figures.
 
    * - level
      - check
-     - pass 8
+     - pass 9
    * - top
      - static IR drop
      - VSS 2.06% at ``u_sw``'s centre line against 2.0%, a limit of the
-       check (the project's spread estimate is in runs/signoff-8.rst)
+       check (the project's spread estimate is in runs/signoff-9.rst)
    * - partition
      - slew at SS
-     - 7 pins, worst 389.5 ps, all on one write-lane input net to its bank
-       data registers; none at TT or FF
-   * - partition
-     - clock slew at TT
-     - 121.9 ps against 60 ps on 3 write-lane input registers
+     - 1 pin, 345.6 ps against 320 ps, the input of a delay chain at a
+       bank's write-data pin; none at TT or FF
    * - both
      - power in ``iso`` mode
      - not analysed
 
-Setup and hold are met in every mode and corner at both levels in pass 8
-(top +2.4 and +2.5 ps, partition +2.7 and +4.9 ps), port skew passes at
-both, and the partition's static IR drop is within its share (VDD_SW
-0.31%, VSS 0.30%). Flat timing is in runs/signoff-8.rst.
+Setup and hold are met in every mode and corner at both levels in pass 9
+(top +2.9 and +3.5 ps, partition +2.6 and +4.1 ps), clocks pass at both
+(partition clock slew 50.0 ps, port skew 44.0 ps against 47.15 ps), and
+the partition's static IR drop is within its share (VDD_SW 0.28%, VSS
+0.30%). Flat timing is in runs/signoff-9.rst.
 
 What the chip top provides
 --------------------------

@@ -700,3 +700,93 @@ this file.
      -
      - 0
      - 2,125; signoff-8.rst
+   * - signoff-9 H2
+     - e0e2279 (without the split)
+     - izoard_sw
+     - ECO (trial, no leaf split)
+     - -24.4
+     - -24.4
+     - +0.7 (FF)
+     -
+     - 0
+     - 15,664; signoff-9.rst
+   * - signoff-9 H2
+     - e0e2279 (without the split)
+     - izoard_sw
+     - second ECO (4 SLVT)
+     - +2.5
+     - 0
+     - +4.0 (FF)
+     -
+     -
+     - 15,664; signoff-9.rst
+   * - signoff-9 H1
+     - e0e2279
+     - izoard_sw
+     - ECO (2 leaves split, 6 repeaters, 2,423 delay cells)
+     - +2.6
+     - 0
+     - +1.7 (FF)
+     -
+     - 0
+     - 15,665; signoff-9.rst
+   * - signoff-9 H1
+     - e0e2279
+     - izoard_sw
+     - second ECO (1 slew driver to SLVT)
+     - +2.6
+     - 0
+     - +4.1 (FF)
+     -
+     -
+     - 15,665; signoff-9.rst
+   * - signoff-9 H1
+     - e0e2279
+     - izoard_mre
+     - clock tree
+     - -4.4
+     - -8
+     - +3.0 (FF)
+     -
+     -
+     - signoff-9.rst
+   * - signoff-9 H1
+     - e0e2279
+     - izoard_mre
+     - global route
+     - +3.2
+     - 0
+     - +5.0 (FF)
+     - 0
+     -
+     - signoff-9.rst
+   * - signoff-9 H1
+     - e0e2279
+     - izoard_mre
+     - detailed route
+     - -2.6
+     - -3
+     - -3.7 (FF)
+     -
+     - 0
+     - signoff-9.rst
+   * - signoff-9 H1
+     - e0e2279
+     - izoard_mre
+     - ECO (3 clock delay buffers, 31 SLVT, 94 delay cells)
+     - -1.7
+     - -8
+     - +4.6 (FF)
+     -
+     - 0
+     - signoff-9.rst
+   * - signoff-9 H1
+     - e0e2279
+     - izoard_mre
+     - second ECO (12 SLVT, 6 delay cells)
+     - -1.2
+     - -1
+     - +6.1 (FF)
+     -
+     - 0
+     - 2,125; signoff-9.rst
