@@ -418,6 +418,93 @@ if {$eco_slew_repeater ne ""} {
   }
 }
 
+# CHAIN GUIDES
+# A delay chain goes in beside the load that it serves, so the net that
+# drives it keeps its route. Its new guide from the incremental route can
+# take other layers: in the ninth pass's trial H1 an 80 um net from a BUFx3
+# to a chain at a bank's write-data pin, mostly M6 at the route stage
+# (1.1 kOhm), came back over M2 to M7 (5.0 kOhm) and 345.6 ps of slew at SS
+# against 320. A level may keep such a net's old guide (eco_keep_chain_guides),
+# joined to each chain's input by a guide on every signal layer over the box
+# from the input to the load's old pin, widened by eco_chain_guide_window.
+# (Old guides with the new guide's boxes near the chain instead left 81 of
+# 2,353 nets with guides that reached no pin, DRT-0218.)
+set keep_chain_guides [expr {$keep_guides && [info exists eco_keep_chain_guides] && $eco_keep_chain_guides}]
+set chain_guides {}
+proc keep_chain_guide {net iterm} {
+  set name [$net getName]
+  if {![dict exists $::chain_guides $name]} {
+    set old {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend old [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    dict set ::chain_guides $name [list $net $old {}]
+  }
+  set box [$iterm getBBox]
+  set entry [dict get $::chain_guides $name]
+  lset entry 2 end+1 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict set ::chain_guides $name $entry
+}
+
+proc restore_chain_guides {window} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set reach [expr {round($window * [$block getDbUnitsPerMicron])}]
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    lappend layers [$tech findLayer $name]
+  }
+  set restored 0
+  dict for {name entry} $::chain_guides {
+    lassign $entry net old pins
+    # A net that a slew repeater split takes its new guide.
+    if {[dict exists $::slew_nets $name]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $old {
+      lassign $guide layer via x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    # Each chain's input is joined to the old guide by a stack on every
+    # signal layer over the box from it to the nearest old load pin.
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match *_hold_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      set best_distance 0
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        set distance [expr {abs(($px0 + $px1) / 2 - $cx) + abs(($py0 + $py1) / 2 - $cy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $pin
+          set best_distance $distance
+        }
+      }
+      lassign $best px0 py0 px1 py1
+      set x0 [expr {min($px0, [$box xMin]) - $reach}]
+      set y0 [expr {min($py0, [$box yMin]) - $reach}]
+      set x1 [expr {max($px1, [$box xMax]) + $reach}]
+      set y1 [expr {max($py1, [$box yMax]) + $reach}]
+      for {set i 0} {$i < [llength $layers]} {incr i} {
+        set layer [lindex $layers $i]
+        set via [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
+    }
+    incr restored
+  }
+  puts "eco: $restored nets that drive delay chains keep their old guides"
+}
+
 set hold_cells {}
 set hold_inserted 0
 set hold_skipped 0
@@ -502,6 +589,9 @@ if {$eco_hold_rounds > 0} {
           continue
         }
         incr hold_bare
+      }
+      if {$keep_chain_guides && [llength $chain]} {
+        keep_chain_guide [$iterm getNet] $iterm
       }
       foreach cell $chain {
         set net [$iterm getNet]
@@ -777,6 +867,9 @@ puts "eco: [llength $changed] new or resized cells, [llength $beside] cells besi
 # the detailed router then clears around the wires that stay.
 if {$keep_guides} {
   global_route -end_incremental
+  if {$keep_chain_guides} {
+    restore_chain_guides $eco_chain_guide_window
+  }
 } else {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -206,6 +206,14 @@ set eco_full_reroute 1
 # where the same ECO on fresh guides had ended at -57.6 and -5.0 ps (trial
 # F2), and 7 slew pins over the limit against 88 (runs/signoff-8.rst).
 set eco_keep_guides 1
+# A net that drives a delay chain keeps its own old guide, joined to the
+# chain's input over the box from it to the load's old pin, widened by one
+# global-route cell (ninth pass: one such net came back from the incremental
+# route on lower layers at 345.6 ps of slew). With it (trial I) the first
+# ECO ended at +17.7 ps of setup and +6.0 ps of hold, against +2.6 and
+# +1.7 ps without (H1), and the second pass found no net over the limit.
+set eco_keep_chain_guides 1
+set eco_chain_guide_window 0.57        ;# um
 # The full route moved the slack that the delay cells had fixed (setup
 # +10.8 to -6.7 ps, hold to -9.3 ps in the fifth pass), so a second pass
 # (eco2) judges the first one's extraction and routes only its own changes.
