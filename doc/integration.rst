@@ -16,9 +16,9 @@ receives, and how the views were checked.
 
 Every figure below names the run that made it. The figures marked
 "pass 9" come from the ninth layout pass: ``make handoff`` on the layout
-of the flow of commit e0e2279, with the top's ``final.odb`` c66c864c8dad
-and the partition's bfec21cb00ca, and the sign-off reports of that pass
-(runs/signoff-9.rst). Figures marked "pass 8" come from the eighth pass
+of the flow of commit 13a1fec (trial I), with the top's ``final.odb``
+fb922d667187 and the partition's 1c91790f8249, and the sign-off reports
+of that pass (runs/signoff-9.rst). Figures marked "pass 8" come from the eighth pass
 (runs/signoff-8.rst, flow of 40a04c2, top ``final.odb`` 4cf634e7a953,
 partition 5d3b734dee93), "pass 7" from the seventh (runs/signoff-7.rst),
 "pass 6" from the sixth (runs/signoff-6.rst) and "pass 5" from the fifth
@@ -31,11 +31,11 @@ reference.
 
 Read-back of pass 9 (``build/handoff/reports/readback.txt``): 32
 interface checks compared, 24 differ by more than 10 ps, as in passes 6
-to 8. The abstract is optimistic for inputs: in setup by 20 to 34 ps (tap
+to 8. The abstract is optimistic for inputs: in setup by 20 to 35 ps (tap
 inputs, mirror ready inputs, ``scan_in``, the sequencer; ``punt_ready``
-within 2 ps) and in hold by 31 to 46 ps, while for outputs it is within
-8 ps in setup and pessimistic in hold by 38 to 53 ps, except the punt
-outputs, 48 ps optimistic in hold. The reset inputs read 162 and 427 ps
+within 1 ps) and in hold by 31 to 48 ps, while for outputs it is within
+8 ps in setup and pessimistic in hold by 37 to 52 ps, except the punt
+outputs, 52 ps optimistic in hold. The reset inputs read 158 and 428 ps
 optimistic in setup. The flat side of this comparison reads the kit's
 sequential libraries as they are, so in ``shift`` it does not time
 registers behind a clock gate (the limit that ``make check-flat-timing``
@@ -544,8 +544,9 @@ and are listed apart.
 What is not signed off
 ----------------------
 
-Pass 9 is not signed off at either level. These are the open items of its
-sign-off reports (runs/signoff-9.rst), with their figures.
+In pass 9 the partition is signed off (``SIGNOFF PASS izoard_sw``, also
+under the release bars) and the top is not. These are the top's open
+items (runs/signoff-9.rst), with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -558,19 +559,19 @@ sign-off reports (runs/signoff-9.rst), with their figures.
      - static IR drop
      - VSS 2.06% at ``u_sw``'s centre line against 2.0%, a limit of the
        check (the project's spread estimate is in runs/signoff-9.rst)
-   * - partition
-     - slew at SS
-     - 1 pin, 345.6 ps against 320 ps, the input of a delay chain at a
-       bank's write-data pin; none at TT or FF
+   * - top
+     - goals
+     - the locked goals ``width_um`` and ``height_um`` name figures that
+       the command does not measure; the die is 172.0 x 344.0 um
    * - both
      - power in ``iso`` mode
      - not analysed
 
 Setup and hold are met in every mode and corner at both levels in pass 9
-(top +2.9 and +3.5 ps, partition +2.6 and +4.1 ps), clocks pass at both
-(partition clock slew 50.0 ps, port skew 44.0 ps against 47.15 ps), and
-the partition's static IR drop is within its share (VDD_SW 0.28%, VSS
-0.30%). Flat timing is in runs/signoff-9.rst.
+(top +0.3 and +3.9 ps, partition +18.8 and +6.7 ps), clocks and
+electrical pass at both (partition clock slew 50.6 ps, port skew 45.3 ps
+against 47.15 ps), and the partition's static IR drop is within its share
+(VDD_SW 0.27%, VSS 0.29%). Flat timing is in runs/signoff-9.rst.
 
 What the chip top provides
 --------------------------

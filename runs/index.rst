@@ -790,3 +790,73 @@ this file.
      -
      - 0
      - 2,125; signoff-9.rst
+   * - signoff-9 I
+     - 13a1fec
+     - izoard_sw
+     - ECO (chain guides kept, 2 leaves split, 6 repeaters, 2,423 delay cells)
+     - +17.7
+     - 0
+     - +6.0 (FF)
+     -
+     - 0
+     - 15,665; signoff-9.rst
+   * - signoff-9 I
+     - 13a1fec
+     - izoard_sw
+     - second ECO (no change)
+     - +15.4
+     - 0
+     - +6.7 (FF)
+     -
+     -
+     - 15,665; signoff-9.rst
+   * - signoff-9 I
+     - 13a1fec
+     - izoard_mre
+     - clock tree
+     - -4.4
+     - -8
+     - +3.0 (FF)
+     -
+     -
+     - signoff-9.rst
+   * - signoff-9 I
+     - 13a1fec
+     - izoard_mre
+     - global route
+     - +3.2
+     - 0
+     - +5.0 (FF)
+     - 0
+     -
+     - signoff-9.rst
+   * - signoff-9 I
+     - 13a1fec
+     - izoard_mre
+     - detailed route
+     - +0.3
+     - 0
+     - -3.3 (FF)
+     -
+     - 0
+     - signoff-9.rst
+   * - signoff-9 I
+     - 13a1fec
+     - izoard_mre
+     - ECO (3 clock delay buffers, 19 SLVT, 99 delay cells)
+     - -1.5
+     - -8
+     - +2.2 (FF)
+     -
+     - 0
+     - signoff-9.rst
+   * - signoff-9 I
+     - 13a1fec
+     - izoard_mre
+     - second ECO (9 SLVT, 4 delay cells)
+     - -3.1
+     - -3
+     - +6.1 (FF)
+     -
+     - 0
+     - 2,124; signoff-9.rst

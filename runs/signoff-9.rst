@@ -6,8 +6,10 @@ extraction kept in the build folder) was taken through two more trials of
 its first ECO, on the eighth pass's kept guides, aimed at its two open
 items: clock slew at three write-lane input registers and data slew on
 one write-lane net. Trial H1 was taken and both levels were signed off on
-it (flow of e0e2279); the top was rebuilt from its tree stage on the
-partition's new views.
+it (flow of e0e2279); its one remaining miss led to trial I (flow of
+13a1fec), which was taken and signed off in turn: the partition passes.
+The top was rebuilt from its tree stage on the partition's new views each
+time.
 
 Changes (flow/common/eco.tcl, flow/izoard_sw/setup.tcl)
 -------------------------------------------------------
@@ -141,3 +143,69 @@ beside it.
 (``build/handoff/reports/readback.txt``): 32 interface checks, 24 differ
 by more than 10 ps, as in the sixth to eighth passes; the figures are in
 doc/integration.rst.
+
+Chain guides (trial I, flow of 13a1fec)
+---------------------------------------
+
+The one pin left open above came from the ECO's incremental global route:
+a net whose only change is a delay chain at one of its loads is a changed
+net, so it got a new guide, and here one over lower layers. The ECO now
+keeps such a net's route-stage guide (``eco_keep_chain_guides``), read
+before any change, and joins it to each chain's input by a guide on every
+signal layer, M1 to M7, over the box from the input to the load's old
+pin, widened by one global-route cell (0.57 um). Nets that a slew
+repeater splits take their new guide.
+
+A first attempt kept the old guide with the new guide's boxes within 10 um
+of the chain's input or the load's old pin: its detailed route stopped on
+81 of the 2,353 nets (DRT-0218, a guide that reaches no pin) and was not
+taken. Trial I, with the joining stack, started from the same route
+database as H1 and ran at 7 threads beside this pass's project checks:
+2,353 nets kept their guides, the first ECO took 48 minutes to 0 markers
+and ended at setup +17.7 ps at SS and hold +6.0 ps at FF (H1: +2.6 and
++1.7 ps), and the second pass at +15.4 and +6.7 ps with no net over the
+slew limit on its extraction (no driver to swap, nothing else changed).
+The partition was built from it to GDS and the top from its tree stage.
+
+Partition: ``SIGNOFF PASS izoard_sw`` (27 passed), 1,626 s at 8 jobs, its
+pending rows removed before the run.
+
+- slack: setup +18.8 ps at SS (``mir2_ready`` to the enable of
+  ``gen_mirror[2]``'s output clock gate), hold +6.7 ps at FF
+  (``u_stripe_arbiter.rd_data[236]`` to a lane 1 bank data register's SI),
+  every mode and corner.
+- electrical: no pin over a limit; worst slew 311.1 ps at SS against 320
+  (``_080218_/A``).
+- clocks: clock slew 50.6 ps at TT against 60; port skew 45.3 ps at FF
+  against 47.15 (``u_regs.gen_counter[8].high_q[1]``, the status counters
+  of the seventh pass's late leaf; 44.0 ps in H1), 30.6 ps at SS.
+- ir: VDD_SW 0.27%, VSS 0.29% against 0.4%. power 80.42 mW at TT on the
+  workload. DRC, LVS, routing, equivalence, gate-level runs, mutants,
+  coverage, crossings, constraints and exceptions pass.
+
+Top: ``SIGNOFF OPEN izoard_mre`` (27 passed; open: ir, goals), about
+1,290 s at 8 jobs, its pending row for levels removed before the run. The
+tree stage and everything after it were run again on the partition's new
+views: tree -4.4 ps, global route +3.2 ps with 0 overflow, detailed route
++0.3/-3.3 ps and 0 markers, first ECO 3 clock delay buffers, 19 cells to
+SLVT and 99 delay cells, second 9 SLVT and 4 delay cells, 0 markers.
+
+- levels passes: the partition's run says PASS.
+- slack passes in every mode and corner: setup +0.3 ps at SS
+  (``tap0_data[61]`` to ``u_lane0.stage1_data_q[61]``), hold +3.9 ps at
+  FF (``tap1_data[182]`` to ``u_lane1.stage1_data_q[182]``); clocks
+  (clock slew 31.2 ps, port skew 18.7 ps at FF) and electrical pass.
+- ir: VDD 1.06%, VDD_SW 0.69%, VSS 2.06% at ``u_sw`` (91.1, 172.1) um
+  against 2%, unchanged from the fifth pass on; retried with signoff 1.6d
+  in this run, so the row stays a ``tool:`` row with ``make
+  check-ir-spread`` standing in.
+- goals: ``width_um`` and ``height_um`` are not figures the command
+  measures (die 172.0 x 344.0 um; ``die_area_um2`` 59,168 passes).
+- power 94.08 mW at TT on the workload, the partition's 80.42 mW in it.
+
+The partition was also run with the release bars (``signoff run
+--release``, its own output folder, not recorded): ``SIGNOFF PASS
+izoard_sw`` (28 passed, the run record among them).
+
+``make handoff`` ran on trial I's layouts and read every view back: 32
+interface checks, 24 differ by more than 10 ps (doc/integration.rst).

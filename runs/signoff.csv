@@ -1,19 +1,19 @@
 name,figure,value
 izoard_mre,bench_buffer_beats_per_kcycle,4000
 izoard_mre,bench_workload_drops,0
-izoard_mre,cell_area_um2,2124.71
+izoard_mre,cell_area_um2,2124.29
 izoard_mre,core_area_um2,58088.2
 izoard_mre,die_area_um2,59168
 izoard_mre,excepted_endpoints,40
 izoard_mre,exceptions,10
-izoard_mre,hold_slack_ns,0.003462
+izoard_mre,hold_slack_ns,0.003933
 izoard_mre,max_delays_ns,0.943
 izoard_mre,period_ns,0.943
-izoard_mre,power_mw,94.2299
-izoard_mre,setup_slack_ns,0.002904
+izoard_mre,power_mw,94.0798
+izoard_mre,setup_slack_ns,0.00031
 izoard_mre,synth_cells,11822
 izoard_mre,timed_endpoints,24272
-izoard_mre,wire_length_um,126335
+izoard_mre,wire_length_um,126289
 izoard_sw,bench_buffer_beats_per_kcycle,4000
 izoard_sw,bench_workload_drops,0
 izoard_sw,cell_area_um2,15665.1
@@ -21,11 +21,11 @@ izoard_sw,core_area_um2,44665
 izoard_sw,die_area_um2,47520
 izoard_sw,excepted_endpoints,92
 izoard_sw,exceptions,9
-izoard_sw,hold_slack_ns,0.00414
+izoard_sw,hold_slack_ns,0.006737
 izoard_sw,max_delays_ns,10.829
 izoard_sw,period_ns,0.943
-izoard_sw,power_mw,80.5732
-izoard_sw,setup_slack_ns,0.002629
+izoard_sw,power_mw,80.4226
+izoard_sw,setup_slack_ns,0.018819
 izoard_sw,synth_cells,66366
 izoard_sw,timed_endpoints,104934
-izoard_sw,wire_length_um,1.12502e+06
+izoard_sw,wire_length_um,1.1152e+06

@@ -13,7 +13,7 @@ the board can turn off behind clamps in the always-on top (`izoard_mre`).
 ![izoard_mre floorplan](doc/layout.png)
 
 The routed top with the routed partition merged in (ninth pass, run
-signoff-9, layout of the flow of commit e0e2279, which the picture's
+signoff-9 I, layout of the flow of commit 13a1fec, which the picture's
 caption names), drawn by `scripts/layout_image.py` from the final GDS and
 DEF of both levels, as `make final` does in
 `build/izoard_mre/reports/layout.png`: the always-on west column with the
@@ -38,32 +38,33 @@ review finding. RTL coverage runs in CI. Every miss is listed in
 
 The ninth pass (runs/signoff-9.rst) kept the sixth pass's partition up
 to its route stage and took its first ECO, on the route stage's kept
-global-route guides, through two more trials. The one taken (H1) gives a
-slow clock leaf's registers more than 25 um away a leaf of their own, and
-gives a long net's repeater only the loads that keep the hold guard, the
-others staying on the driver. The top was rebuilt from its tree stage on
-the partition's new views. Each level had a whole sign-off run (`signoff
-run -j 8 --record`) on the layouts of the flow of e0e2279.
+global-route guides, through four trials. The one taken last (I, flow of
+13a1fec) gives a slow clock leaf's registers more than 25 um away a leaf
+of their own, gives a long net's repeater only the loads that keep the
+hold guard, and keeps the route-stage guide of every net that only gains a
+delay chain, joined to the chain's input. The top was rebuilt from its
+tree stage on the partition's new views. Each level had a whole sign-off
+run (`signoff run -j 8 --record`) on the layouts of the flow of 13a1fec.
 
-- Partition: `SIGNOFF OPEN izoard_sw` (26 passed; open: electrical).
-  Setup +2.6 ps and hold +4.1 ps in every mode and corner. Clocks now
-  pass: clock slew 50.0 ps at TT (121.9 ps on three far write-lane
-  registers before), port skew 44.0 ps against 47.15 ps. Open: one pin
-  over the 320 ps slew limit at SS, 345.6 ps (none at TT or FF), the input
-  of a delay chain at a bank's write-data pin, whose 80 um net the ECO's
-  incremental global route moved from M6 to lower layers (1.1 to 5.0
-  kOhm); the eighth pass's 7 pins on `in_data_q[136]` pass. IR drop
-  VDD_SW 0.28%, VSS 0.30%, met. DRC, LVS, routing, equivalence, gate-level
-  runs, mutants, coverage, power and constraints pass.
-- Top: `SIGNOFF OPEN izoard_mre` (26 passed; open: ir, levels, goals).
-  Setup +2.9 ps and hold +3.5 ps in every mode and corner, no slew pin
-  over the limit, clocks pass. IR drop: VDD 1.06%, VDD_SW 0.70%, VSS
-  2.06% at `u_sw`'s centre line, where the check draws the whole
-  partition's current (retried with signoff 1.6d in this pass's whole
-  run, unchanged, so it stays a `tool:` row with `make check-ir-spread`
-  standing in). The goals `width_um` and `height_um` are still not
-  measured by the command (it measures the die at 172.0 x 344.0 um).
-  Levels: the partition's run is open.
+- Partition: `SIGNOFF PASS izoard_sw` (27 passed), with no pending row,
+  and `SIGNOFF PASS` again under the release bars (`signoff run
+  --release`, 28 passed). Setup +18.8 ps and hold +6.7 ps in every mode
+  and corner, worst slew 311.1 ps against 320 ps, clock slew 50.6 ps
+  against 60 ps, port skew 45.3 ps against 47.15 ps, IR drop VDD_SW
+  0.27%, VSS 0.29% against 0.4%.
+- Top: `SIGNOFF OPEN izoard_mre` (27 passed; open: ir, goals). Setup
+  +0.3 ps and hold +3.9 ps in every mode and corner, electrical and clocks
+  pass, levels passes on the partition's PASS. IR drop: VDD 1.06%, VDD_SW
+  0.69%, VSS 2.06% at `u_sw`'s centre line, where the check draws the
+  whole partition's current (retried with signoff 1.6d in this pass's
+  whole run, unchanged, so it stays a `tool:` row with `make
+  check-ir-spread` standing in). The goals `width_um` and `height_um` are
+  not measured by the command (it measures the die at 172.0 x 344.0 um),
+  so the lock's names stay listed as a pending item.
+
+The layouts of the flow of e0e2279, one trial earlier, are also recorded
+in runs/signoff-9.rst: partition open on one slew pin, 345.6 ps, whose
+cause the last trial removed.
 
 The partition's ECO routes every data net again, keeping the clock tree's
 wires and every unchanged net's global-route guide from the route stage:
@@ -74,8 +75,8 @@ every net on fresh guides had drawn some write-lane nets twice as long as
 the route stage (944 ps of slew where it had 252 ps). Its second pass only
 swaps cells.
 
-Flat timing over both levels (`make check-flat-timing`) passes in every
-mode: setup +2.6 ps at SS and hold +3.6 ps at FF in func and iso, shift
+Flat timing over both levels (`make check-flat-timing`, on the layouts
+of e0e2279) passes in every mode: setup +2.6 ps at SS and hold +3.6 ps at FF in func and iso, shift
 met, every endpoint constrained, and the two levels' mean clk arrival
 5.3 ps apart at SS and 1.6 ps at FF. The check times the gated registers
 in shift too: it reads the sequential libraries with the clock gates'
@@ -92,27 +93,27 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +2.6 ps, top +2.9 ps, met in every mode and corner at both levels; flat timing: see check-flat-timing below | signoff-9, e0e2279 | met at both levels in sign-off |
-| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-9, e0e2279 | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off: partition +4.1 ps at FF, top +3.5 ps, met in every mode and corner at both levels; flat timing: see check-flat-timing below | signoff-9, e0e2279 | met at both levels in sign-off |
-| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-9, e0e2279 | open: partition slew (1 pin at SS, 345.6 ps against 320); top IR as a tool limit (signoff/pending) |
-| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off meets setup and hold on every port at both levels | signoff-9, e0e2279 | met |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +18.8 ps, top +0.3 ps, met in every mode and corner at both levels; flat timing: see check-flat-timing below | signoff-9 I, 13a1fec | met at both levels in sign-off |
+| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-9 I, 13a1fec | met |
+| hold at SS and FF, 8 ps uncertainty | sign-off: partition +6.7 ps at FF, top +3.9 ps, met in every mode and corner at both levels; flat timing: see check-flat-timing below | signoff-9 I, 13a1fec | met at both levels in sign-off |
+| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-9 I, 13a1fec | partition signed off (SIGNOFF PASS, also under the release bars); top open only on IR as a tool limit and the goals' names (signoff/pending) |
+| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off meets setup and hold on every port at both levels | signoff-9 I, 13a1fec | met |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
-| about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,188 synthesized (66,366 partition, 11,822 top) at depth 16 | signoff-9, e0e2279 (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
+| about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,188 synthesized (66,366 partition, 11,822 top) at depth 16 | signoff-9 I, 13a1fec (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
 | outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.7% of its core, the partition 63.0% of its own | signoff-9, e0e2279 | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
-| signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-9, e0e2279 | closed |
+| signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-9 I, 13a1fec | closed |
 | SLVT at most 32% of cells | 357 of 101,999 standard cells in the engine (0.4%), 313 of them in the partition | make check-utilization, e0e2279 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
-| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.28%, VSS 0.30%; top VDD 1.06%, VDD_SW 0.70% (drawing the partition's 80.6 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-9 and make check-ir-spread, e0e2279 | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
+| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.27%, VSS 0.29%; top VDD 1.06%, VDD_SW 0.69% (drawing the partition's 80.6 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-9 and make check-ir-spread, e0e2279 | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
 | flat timing over both levels in every mode and corner | passes in func, iso and shift: setup +2.6 ps at SS, hold +3.6 ps at FF, 0 unconstrained endpoints; the two levels' mean clk arrival 5.3 ps apart at SS and 1.6 ps at FF (limit 10) | make check-flat-timing, e0e2279 | met |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, e0e2279 | met |
 | scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, e0e2279 | met |
-| RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff-9, e0e2279 | met; in CI (make signoff-coverage) |
-| mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | signoff-9, e0e2279 | met |
+| RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff-9 I, 13a1fec | met; in CI (make signoff-coverage) |
+| mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | signoff-9 I, 13a1fec | met |
 
 ## Tools
 
