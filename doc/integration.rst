@@ -564,6 +564,11 @@ items (runs/signoff-9.rst), with their figures.
      - the locked goals ``width_um`` and ``height_um`` name figures that
        the command does not measure; the die is 172.0 x 344.0 um
    * - both
+     - flat timing (project check)
+     - hold -0.2 ps at FF on ``tap1_data[182]`` into lane 1, and the
+       partition's mean clk arrival 10.6 ps before the top's at SS
+       (limit 10)
+   * - both
      - power in ``iso`` mode
      - not analysed
 

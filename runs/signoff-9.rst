@@ -209,3 +209,24 @@ izoard_sw`` (28 passed, the run record among them).
 
 ``make handoff`` ran on trial I's layouts and read every view back: 32
 interface checks, 24 differ by more than 10 ps (doc/integration.rst).
+
+Project checks on trial I's layouts
+-----------------------------------
+
+``make checks`` ran alone after both whole runs (``make handoff``
+beside it). It fails, on flat timing:
+
+- check-flat-timing fails in func, iso and shift: hold -0.2 ps at FF on
+  ``tap1_data[182]`` to ``u_lane1.stage1_data_q[182]`` (the top's own run
+  reads +3.9 ps on that path), and the partition's mean clk arrival lies
+  10.6 ps before the top's at SS (454.2 against 464.9 ps; limit 10), 2.8
+  ps at FF. Setup passes flat: +8.3 ps at SS on ``tap0_data[61]``. Against
+  H1's layouts the partition's mean at SS moved 6.5 ps earlier (460.7 ps)
+  and the top's stayed (465.9 ps); the tap inputs' budgets count from the
+  mean of both levels, which is why flat hold on the top's inputs is 4.1
+  ps worse than at the top alone. Not yet mended: the top's tree would
+  have to be balanced again against the partition's new arrival.
+- check-scan (18 and 22 chains), check-reset, check-isolation pass as on
+  H1's layouts; check-utilization passes (partition 63.0%, engine 52.7%,
+  SLVT 312 of 86,916 and 341 of 101,996 cells); check-ir-spread passes
+  (estimate): VDD 1.26%, VDD_SW 1.05%, VSS 1.01%.
