@@ -221,11 +221,12 @@ beside it). It fails, on flat timing:
   reads +3.9 ps on that path), and the partition's mean clk arrival lies
   10.6 ps before the top's at SS (454.2 against 464.9 ps; limit 10), 2.8
   ps at FF. Setup passes flat: +8.3 ps at SS on ``tap0_data[61]``. Against
-  H1's layouts the partition's mean at SS moved 6.5 ps earlier (460.7 ps)
-  and the top's stayed (465.9 ps); the tap inputs' budgets count from the
-  mean of both levels, which is why flat hold on the top's inputs is 4.1
-  ps worse than at the top alone. Not yet mended: the top's tree would
-  have to be balanced again against the partition's new arrival.
+  H1's layouts the partition's mean at SS moved 6.5 ps earlier (from 460.7
+  ps) and the top's stayed (465.9 to 464.9 ps), although the top was
+  rebuilt from its tree stage on trial I's views; the tap inputs' budgets
+  count from the mean of both levels, so flat hold on the top's inputs is
+  4.1 ps worse than at the top alone. Why the top's balance did not follow
+  at SS was not established in this pass (the gap is 2.8 ps at FF).
 - check-scan (18 and 22 chains), check-reset, check-isolation pass as on
   H1's layouts; check-utilization passes (partition 63.0%, engine 52.7%,
   SLVT 312 of 86,916 and 341 of 101,996 cells); check-ir-spread passes

@@ -79,9 +79,10 @@ Flat timing over both levels (`make check-flat-timing`) fails on the
 layouts of 13a1fec: hold -0.2 ps at FF on `tap1_data[182]` into lane 1
 (+3.9 ps at the top alone), and the partition's mean clk arrival 10.6 ps
 before the top's at SS against a limit of 10 ps; the partition's clocks
-came 6.5 ps earlier at SS in the last ECO trial and the top's tree was
-not balanced again (runs/signoff-9.rst). On the layouts of e0e2279 it
-passed in every mode: setup +2.6 ps at SS and hold +3.6 ps at FF in func and iso, shift
+came 6.5 ps earlier at SS in the last ECO trial, and the top, rebuilt
+from its tree stage on its views, did not follow at SS (2.8 ps apart at
+FF), for a cause not yet established (runs/signoff-9.rst). On the
+layouts of e0e2279 it passed in every mode: setup +2.6 ps at SS and hold +3.6 ps at FF in func and iso, shift
 met, every endpoint constrained, and the two levels' mean clk arrival
 5.3 ps apart at SS and 1.6 ps at FF. The check times the gated registers
 in shift too: it reads the sequential libraries with the clock gates'
@@ -113,7 +114,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | SLVT at most 32% of cells | 357 of 101,999 standard cells in the engine (0.4%), 313 of them in the partition | make check-utilization, e0e2279 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
 | static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.27%, VSS 0.29%; top VDD 1.06%, VDD_SW 0.69% (drawing the partition's 80.6 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-9 and make check-ir-spread, e0e2279 | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
-| flat timing over both levels in every mode and corner | on 13a1fec's layouts: setup +8.3 ps at SS, hold -0.2 ps at FF (tap1_data[182] into lane 1), mean clk arrival 10.6 ps apart at SS (limit 10), 2.8 ps at FF; on e0e2279's: setup +2.6 ps, hold +3.6 ps, 5.3 and 1.6 ps apart | make check-flat-timing, 13a1fec and e0e2279 | open: fails on the signed-off partition's layouts until the top's tree is balanced again |
+| flat timing over both levels in every mode and corner | on 13a1fec's layouts: setup +8.3 ps at SS, hold -0.2 ps at FF (tap1_data[182] into lane 1), mean clk arrival 10.6 ps apart at SS (limit 10), 2.8 ps at FF; on e0e2279's: setup +2.6 ps, hold +3.6 ps, 5.3 and 1.6 ps apart | make check-flat-timing, 13a1fec and e0e2279 | open: fails on the signed-off partition's layouts |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, e0e2279 | met |
 | scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, e0e2279 | met |
