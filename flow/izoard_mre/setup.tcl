@@ -101,7 +101,10 @@ set clock_buffer_distance 60           ;# um
 set clock_stray_distance 50            ;# um
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set trunk_layers M4:M7
-set hold_margin 5                      ;# ps
+# Flat timing read the tap inputs' hold 4.1 ps worse than the top alone in
+# the ninth pass (tap1_data[182]: +3.9 ps alone, -0.2 ps flat), so the tree
+# and route stages keep 8 ps and the ECO 9.
+set hold_margin 8                      ;# ps
 set hold_buffer_percent 30
 # The tap inputs need up to 74 ps of hold at the fast corner (third pass),
 # which took 3,848 BUFx2 cells into the west column; delay cells give that
@@ -110,6 +113,11 @@ set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 8                ;# ps between the partition's mean arrival and the registers here
 set balance_rounds 16
+# Sizes tried for the partition branch's root and the delay buffers once the
+# rounds are done (flow/izoard_mre/clock_balance.tcl). The root drives the
+# partition's clock pin, so nothing weaker than BUFx4 is tried.
+set balance_trim_masters {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tap_balance_rounds 30
 
 # ROUTING
@@ -145,7 +153,7 @@ set eco_swap_hold_margin 15            ;# ps
 # The router may stop on a pin without access (DRT-1231); that net's wires
 # are then taken out and it routes again.
 set eco_hold_rounds 1
-set eco_hold_margin 6                  ;# ps
+set eco_hold_margin 9                  ;# ps
 set eco_hold_setup_guard 20            ;# ps
 set eco_hold_cells {HB1xp67_ASAP7_75t_L 9 20 HB2xp67_ASAP7_75t_L 14 31 HB3xp67_ASAP7_75t_L 20 44
   HB4xp67_ASAP7_75t_L 27 58}
