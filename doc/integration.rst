@@ -15,28 +15,31 @@ the specification. These notes say what the chip top must provide, what it
 receives, and how the views were checked.
 
 Every figure below names the run that made it. The figures marked
-"pass 9" come from the ninth layout pass: ``make handoff`` on the layout
-of the flow of commit 13a1fec (trial I), with the top's ``final.odb``
-fb922d667187 and the partition's 1c91790f8249, and the sign-off reports
-of that pass (runs/signoff-9.rst). Figures marked "pass 8" come from the eighth pass
+"pass 10" come from the tenth layout pass: ``make handoff`` on the layout
+of the flow of commit e1b6dd1, with the top's ``final.odb`` 54ce849dfd9f
+and the partition's 1c91790f8249 (the ninth pass's trial I, unchanged),
+and the sign-off reports of that pass (runs/signoff-10.rst). Figures
+marked "pass 9" come from the ninth pass (runs/signoff-9.rst, flow of
+13a1fec, top ``final.odb`` fb922d667187). Figures marked "pass 8" come from the eighth pass
 (runs/signoff-8.rst, flow of 40a04c2, top ``final.odb`` 4cf634e7a953,
 partition 5d3b734dee93), "pass 7" from the seventh (runs/signoff-7.rst),
 "pass 6" from the sixth (runs/signoff-6.rst) and "pass 5" from the fifth
-(runs/signoff-5.rst); they were not read again from the ninth pass's
+(runs/signoff-5.rst); they were not read again from the tenth pass's
 views. The pin map and bump map did not change between these passes.
 Figures still marked "pass 4" come from the fourth pass (outline 167 x
 334 um) and were not measured again. Where a generated report holds a
 figure, the report is named, and the report of the final run is the
 reference.
 
-Read-back of pass 9 (``build/handoff/reports/readback.txt``): 32
+Read-back of pass 10 (``build/handoff/reports/readback.txt``): 32
 interface checks compared, 24 differ by more than 10 ps, as in passes 6
-to 8. The abstract is optimistic for inputs: in setup by 20 to 35 ps (tap
-inputs, mirror ready inputs, ``scan_in``, the sequencer; ``punt_ready``
-within 1 ps) and in hold by 31 to 48 ps, while for outputs it is within
-8 ps in setup and pessimistic in hold by 37 to 52 ps, except the punt
-outputs, 52 ps optimistic in hold. The reset inputs read 158 and 428 ps
-optimistic in setup. The flat side of this comparison reads the kit's
+to 9. The abstract is optimistic for inputs: in setup by 21 to 37 ps (tap
+inputs 21.9 and 22.2 ps, mirror ready inputs 21.4 to 24.7 ps, the
+sequencer 24.7 ps, ``scan_in`` 36.2 ps; ``punt_ready`` within 1 ps) and
+in hold by 30 to 45 ps, while for outputs it is within 8 ps in setup and
+pessimistic in hold by 27 to 47 ps, except the punt outputs, 48.6 ps
+optimistic in hold. The reset inputs read 158 and 410 ps optimistic in
+setup. The flat side of this comparison reads the kit's
 sequential libraries as they are, so in ``shift`` it does not time
 registers behind a clock gate (the limit that ``make check-flat-timing``
 works round); its ``shift`` rows cover the ungated registers only.
@@ -216,11 +219,13 @@ Insertion delay
 Port budgets count from the mean clock arrival at the block's registers,
 so the chip top's tree must reach ``clk`` and ``host_clk`` early by the
 mean insertion delay below at each corner. The table is
-``izoard_mre_func_clocks.csv`` of pass 5, the register arrivals of the top
-level with the partition timed by its views. The sign-off run of pass 5
-measured the same means (453.5, 349.6 and 289.8 ps for ``clk``). In flat
-timing of both levels the partition's registers lie within 2 ps (SS) and
-5 ps (FF) of these means in the functional mode.
+``izoard_mre_func_clocks.csv`` of pass 10, the register arrivals of the
+top level with the partition timed by its views. The sign-off run of pass
+10 measured the same means (437.7, 341.3 and 286.0 ps for ``clk``). In
+flat timing of both levels (``make check-flat-timing``, pass 10) the
+partition's registers lie 4.2 ps (SS) and 3.0 ps (FF) after these means
+for ``clk``, and 1.9 ps before (SS) and 2.1 ps after (FF) for
+``host_clk``, in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -234,39 +239,39 @@ timing of both levels the partition's registers lie within 2 ps (SS) and
      - registers
    * - ``clk``
      - SS
-     - 453.5 ps
-     - 438.2 ps
-     - 475.7 ps
+     - 437.7 ps
+     - 419.4 ps
+     - 458.9 ps
      - 3,254
    * - ``clk``
      - TT
-     - 349.6 ps
-     - 334.2 ps
-     - 373.1 ps
+     - 341.3 ps
+     - 323.8 ps
+     - 360.4 ps
      - 3,254
    * - ``clk``
      - FF
-     - 289.8 ps
-     - 273.9 ps
-     - 314.6 ps
+     - 286.0 ps
+     - 268.6 ps
+     - 304.6 ps
      - 3,254
    * - ``host_clk``
      - SS
-     - 194.7 ps
-     - 194.7 ps
-     - 194.8 ps
+     - 192.8 ps
+     - 192.8 ps
+     - 192.8 ps
      - 2
    * - ``host_clk``
      - TT
-     - 144.1 ps
-     - 144.1 ps
-     - 144.2 ps
+     - 142.7 ps
+     - 142.7 ps
+     - 142.7 ps
      - 2
    * - ``host_clk``
      - FF
-     - 114.5 ps
-     - 114.4 ps
-     - 114.5 ps
+     - 113.6 ps
+     - 113.6 ps
+     - 113.6 ps
      - 2
 
 Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
@@ -544,9 +549,10 @@ and are listed apart.
 What is not signed off
 ----------------------
 
-In pass 9 the partition is signed off (``SIGNOFF PASS izoard_sw``, also
-under the release bars) and the top is not. These are the top's open
-items (runs/signoff-9.rst), with their figures.
+In pass 10 the partition is signed off (``SIGNOFF PASS izoard_sw``, also
+under the release bars; its layout is the ninth pass's) and the top is
+not. These are the top's open items (runs/signoff-10.rst), with their
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +560,7 @@ items (runs/signoff-9.rst), with their figures.
 
    * - level
      - check
-     - pass 9
+     - pass 10
    * - top
      - static IR drop
      - VSS 2.06% at ``u_sw``'s centre line against 2.0%, a limit of the
@@ -564,19 +570,15 @@ items (runs/signoff-9.rst), with their figures.
      - the locked goals ``width_um`` and ``height_um`` name figures that
        the command does not measure; the die is 172.0 x 344.0 um
    * - both
-     - flat timing (project check)
-     - hold -0.2 ps at FF on ``tap1_data[182]`` into lane 1, and the
-       partition's mean clk arrival 10.6 ps before the top's at SS
-       (limit 10)
-   * - both
      - power in ``iso`` mode
      - not analysed
 
-Setup and hold are met in every mode and corner at both levels in pass 9
-(top +0.3 and +3.9 ps, partition +18.8 and +6.7 ps), clocks and
+Setup and hold are met in every mode and corner at both levels in pass 10
+(top +12.4 and +7.4 ps, partition +18.8 and +6.7 ps), clocks and
 electrical pass at both (partition clock slew 50.6 ps, port skew 45.3 ps
 against 47.15 ps), and the partition's static IR drop is within its share
-(VDD_SW 0.27%, VSS 0.29%). Flat timing is in runs/signoff-9.rst.
+(VDD_SW 0.27%, VSS 0.29%). Flat timing of both levels passes in every mode
+(setup +5.7 ps at SS, hold +6.7 ps at FF; runs/signoff-10.rst).
 
 What the chip top provides
 --------------------------

@@ -860,3 +860,63 @@ this file.
      -
      - 0
      - 2,124; signoff-9.rst
+   * - signoff-10
+     - e1b6dd1
+     - izoard_mre
+     - clock tree (balance trim; setup figures from here on carry the flow's 10 ps margin)
+     - -6.3
+     - -101
+     - +4.1 (FF)
+     -
+     -
+     - 2,123; signoff-10.rst
+   * - signoff-10
+     - e1b6dd1
+     - izoard_mre
+     - global route
+     - +0.3
+     - 0
+     - +5.7 (FF)
+     - 0
+     -
+     - 2,131; signoff-10.rst
+   * - signoff-10
+     - e1b6dd1
+     - izoard_mre
+     - detailed route
+     - -8.0
+     - -96
+     - -9.5 (FF)
+     -
+     - 0
+     - 2,131; signoff-10.rst
+   * - signoff-10
+     - e1b6dd1
+     - izoard_mre
+     - ECO (2 clock delay buffers, 1 root resized, 76 SLVT, 191 delay cells)
+     - -1.1
+     - -6
+     - +7.7 (FF)
+     -
+     - 21
+     - 2,142; signoff-10.rst
+   * - signoff-10
+     - e1b6dd1
+     - izoard_mre
+     - second ECO (13 SLVT, 5 delay cells)
+     - 0.0
+     - 0
+     - +9.0 (FF)
+     -
+     - 0
+     - 2,143; signoff-10.rst
+   * - signoff-10
+     - e1b6dd1
+     - izoard_mre
+     - sign-off (SIGNOFF OPEN: ir, goals)
+     - +12.4
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     - 2,143; signoff-10.rst

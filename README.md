@@ -12,16 +12,16 @@ the board can turn off behind clamps in the always-on top (`izoard_mre`).
 
 ![izoard_mre floorplan](doc/layout.png)
 
-The routed top with the routed partition merged in (ninth pass, run
-signoff-9 I, layout of the flow of commit 13a1fec, which the picture's
-caption names), drawn by `scripts/layout_image.py` from the final GDS and
+The routed top with the routed partition merged in (tenth pass, run
+signoff-10, layout of the flow of commit e1b6dd1, which the picture's
+caption names; the partition's layout is the ninth pass's trial I), drawn by `scripts/layout_image.py` from the final GDS and
 DEF of both levels, as `make final` does in
 `build/izoard_mre/reports/layout.png`: the always-on west column with the
 two lanes and their session macros, the partition `izoard_sw` with its
 eight buffer banks, four punt FIFO macros and standard cells shaded by
 unit, the east clamp strip and the north and south bands, and the M8 rows
 and M9 straps faint. The routing of the same layout is in
-`runs/signoff-9-routing.png`.
+`runs/signoff-10-routing.png`.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`, `power_intent.upf`), the RTL in
@@ -35,6 +35,18 @@ The design is not signed off. RTL freeze is declared (doc/spec.rst, "RTL
 freeze"), with one change since, the unused `sw_idle` port removed for a
 review finding. RTL coverage runs in CI. Every miss is listed in
 `signoff/pending` with its figure.
+
+The tenth pass (runs/signoff-10.rst) changed only the top's flow (commit
+e1b6dd1): the balance of the top's registers against the partition's mean
+clock arrival now ends with a trim of its buffers' sizes (it had stopped
+10.2 ps away, half a delay buffer's step), and the top's flow aims at 10
+ps of setup beyond sign-off's uncertainty and keeps 8 to 9 ps of hold.
+The top was built again from global placement on the ninth pass's
+partition and signed off: `SIGNOFF OPEN izoard_mre` (27 passed; open: ir,
+goals), setup +12.4 ps at SS and hold +7.4 ps at FF in every mode and
+corner (+0.3 and +3.9 ps before). Flat timing over both levels now passes
+in every mode: setup +5.7 ps, hold +6.7 ps, the two levels' mean clk
+arrival 4.2 ps apart at SS and 3.0 ps at FF (limit 10).
 
 The ninth pass (runs/signoff-9.rst) kept the sixth pass's partition up
 to its route stage and took its first ECO, on the route stage's kept
@@ -52,13 +64,13 @@ run (`signoff run -j 8 --record`) on the layouts of the flow of 13a1fec.
   and corner, worst slew 311.1 ps against 320 ps, clock slew 50.6 ps
   against 60 ps, port skew 45.3 ps against 47.15 ps, IR drop VDD_SW
   0.27%, VSS 0.29% against 0.4%.
-- Top: `SIGNOFF OPEN izoard_mre` (27 passed; open: ir, goals). Setup
-  +0.3 ps and hold +3.9 ps in every mode and corner, electrical and clocks
-  pass, levels passes on the partition's PASS. IR drop: VDD 1.06%, VDD_SW
-  0.69%, VSS 2.06% at `u_sw`'s centre line, where the check draws the
-  whole partition's current (retried with signoff 1.6d in this pass's
-  whole run, unchanged, so it stays a `tool:` row with `make
-  check-ir-spread` standing in). The goals `width_um` and `height_um` are
+- Top (tenth pass, above): `SIGNOFF OPEN izoard_mre` (27 passed; open:
+  ir, goals). Electrical and clocks pass, levels passes on the
+  partition's PASS. IR drop: VDD and VDD_SW pass, VSS 2.06% at `u_sw`'s
+  centre line, where the check draws the whole partition's current
+  (retried with signoff 1.6d in the ninth and tenth passes' whole runs,
+  unchanged, so it stays a `tool:` row with `make check-ir-spread`
+  standing in). The goals `width_um` and `height_um` are
   not measured by the command (it measures the die at 172.0 x 344.0 um),
   so the lock's names stay listed as a pending item.
 
@@ -75,21 +87,19 @@ every net on fresh guides had drawn some write-lane nets twice as long as
 the route stage (944 ps of slew where it had 252 ps). Its second pass only
 swaps cells.
 
-Flat timing over both levels (`make check-flat-timing`) fails on the
-layouts of 13a1fec: hold -0.2 ps at FF on `tap1_data[182]` into lane 1
-(+3.9 ps at the top alone), and the partition's mean clk arrival 10.6 ps
-before the top's at SS against a limit of 10 ps; the partition's clocks
-came 6.5 ps earlier at SS in the last ECO trial, and the top, rebuilt
-from its tree stage on its views, did not follow at SS (2.8 ps apart at
-FF), for a cause not yet established (runs/signoff-9.rst). On the
-layouts of e0e2279 it passed in every mode: setup +2.6 ps at SS and hold +3.6 ps at FF in func and iso, shift
-met, every endpoint constrained, and the two levels' mean clk arrival
-5.3 ps apart at SS and 1.6 ps at FF. The check times the gated registers
+Flat timing over both levels (`make check-flat-timing`) passes on the
+tenth pass's layouts in func, iso and shift: setup +5.7 ps at SS
+(`tap0_data[253]` into lane 0), hold +6.7 ps at FF (inside the
+partition), every endpoint constrained, and the partition's mean clk
+arrival 4.2 ps after the top's at SS and 3.0 ps at FF. On the ninth
+pass's layouts it had failed (hold -0.2 ps on `tap1_data[182]`, the means
+10.6 ps apart at SS), which the tenth pass's balance trim and margins
+closed (runs/signoff-10.rst). The check times the gated registers
 in shift too: it reads the sequential libraries with the clock gates'
 enable condition taken off their clock arc (`scripts/gate_arc_lib.py`),
 which OpenSTA read as unknown with scan_en at 1. The other checks, `make
 handoff` and the read back of its views are recorded in
-runs/signoff-9.rst.
+runs/signoff-10.rst.
 
 ## Targets and results
 
@@ -99,11 +109,11 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +18.8 ps, top +0.3 ps, met in every mode and corner at both levels; flat timing: see check-flat-timing below | signoff-9 I, 13a1fec | met at both levels in sign-off |
-| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-9 I, 13a1fec | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off: partition +6.7 ps at FF, top +3.9 ps, met in every mode and corner at both levels; flat timing: see check-flat-timing below | signoff-9 I, 13a1fec | met at both levels in sign-off |
-| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-9 I, 13a1fec | partition signed off (SIGNOFF PASS, also under the release bars); top open only on IR as a tool limit and the goals' names (signoff/pending) |
-| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off meets setup and hold on every port at both levels | signoff-9 I, 13a1fec | met |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +18.8 ps (signoff-9 I, 13a1fec), top +12.4 ps, met in every mode and corner at both levels; flat timing +5.7 ps | signoff-10, e1b6dd1 | met at both levels and flat |
+| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-10, e1b6dd1 (partition signoff-9 I) | met |
+| hold at SS and FF, 8 ps uncertainty | sign-off: partition +6.7 ps at FF (signoff-9 I, 13a1fec), top +7.4 ps, met in every mode and corner at both levels; flat timing +6.7 ps | signoff-10, e1b6dd1 | met at both levels and flat |
+| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-10, e1b6dd1 (partition signoff-9 I) | partition signed off (SIGNOFF PASS, also under the release bars); top open only on IR as a tool limit and the goals' names (signoff/pending) |
+| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off meets setup and hold on every port at both levels, and flat timing meets them too | signoff-10, e1b6dd1 | met |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
@@ -114,7 +124,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | SLVT at most 32% of cells | 357 of 101,999 standard cells in the engine (0.4%), 313 of them in the partition | make check-utilization, e0e2279 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
 | static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.27%, VSS 0.29%; top VDD 1.06%, VDD_SW 0.69% (drawing the partition's 80.6 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-9 and make check-ir-spread, e0e2279 | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
-| flat timing over both levels in every mode and corner | on 13a1fec's layouts: setup +8.3 ps at SS, hold -0.2 ps at FF (tap1_data[182] into lane 1), mean clk arrival 10.6 ps apart at SS (limit 10), 2.8 ps at FF; on e0e2279's: setup +2.6 ps, hold +3.6 ps, 5.3 and 1.6 ps apart | make check-flat-timing, 13a1fec and e0e2279 | open: fails on the signed-off partition's layouts |
+| flat timing over both levels in every mode and corner | setup +5.7 ps at SS (tap0_data[253] into lane 0), hold +6.7 ps at FF in func, iso and shift; mean clk arrival of the partition 4.2 ps after the top's at SS, 3.0 ps at FF (limit 10); on 13a1fec's top it had failed (hold -0.2 ps, 10.6 ps apart) | make check-flat-timing, e1b6dd1 | met |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, e0e2279 | met |
 | scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, e0e2279 | met |
