@@ -555,7 +555,7 @@ HANDOFF_RUN = commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- f
   $(BUILD)/$(TOP)/final.odb $$(sha256sum $(BUILD)/$(TOP)/final.odb | cut -c1-12), \
   $(BUILD)/$(PARTITION)/final.odb $$(sha256sum $(BUILD)/$(PARTITION)/final.odb | cut -c1-12)
 
-.PHONY: handoff handoff-readback handoff-case signoff
+.PHONY: handoff handoff-readback handoff-case signoff iso-power
 
 $(BUILD)/$(TOP)/stamps/handoff: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(CELL_LIBS) $(VIEWS) $(PARTITION_TIMING_VIEWS) FORCE
 	@$(STAMP) $@ $< $(wildcard $(FLOW)/$(TOP)/*.sdc) $(HANDOFF_TCL) scripts/handoff_sdc.tcl $(LAYOUT_TCL) $(VIEWS) \
@@ -641,6 +641,13 @@ $(HANDOFF_REPORTS)/pins.txt: $(HANDOFF_DIR)/$(TOP).lef $(FLOW)/$(TOP)/bumps.csv 
 handoff-readback: $(HANDOFF_REPORTS)/readback.txt $(HANDOFF_REPORTS)/pins.txt
 
 handoff: $(HANDOFF_VIEWS) handoff-readback
+
+# ISO POWER
+# The always-on domain's power in iso, over the first rail-off spell of the power test, for the integration notes.
+# Sign-off has no rail that is off, so the partition still counts with its own run's power: the always-on figure is
+# power_mw less that, or the sum of power/instances.tsv without u_sw.
+iso-power: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.gds
+	signoff run -j 4 signoff/$(TOP)_iso_power.toml --only power --out $(BUILD)/signoff/iso_power
 
 # The truncated Liberty must stop the read-back, and a pass here is the error.
 handoff-case: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_func_clocks.csv $(CELL_LIBS)

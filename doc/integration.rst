@@ -457,10 +457,36 @@ typical-only session macros, so it is an estimate; the SRAM views keep
 their Liberty leakage, so every figure here errs high. Both rails are at the same voltage, so there are no
 level shifters.
 
-The power of the always-on domain in ``iso`` mode, with VDD_SW off, has
-not been analysed, since no run gives the activity of that mode. It is at
-most the 13.7 mW above, which includes the clamps and the tap lanes at the
-workload, and lower by the activity of the clamped channels.
+The power of the always-on domain in ``iso`` mode, with VDD_SW off, is
+measured by ``make iso-power`` (``signoff/izoard_mre_iso_power.toml``)
+over the first rail-off spell of the bench's power test, from the fall of
+``pwr_sw_rst_n`` to its rise (70 cycles of ``clk``, 521.5 to 587.5 ns).
+Sign-off has no notion of a rail that is off and takes no zero power for
+a hardened block, so its figure (91.86 mW in pass 10, TT) still holds the
+partition's own 80.42 mW, and we read the always-on domain as the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - pass 10, TT
+     - ``iso``, rail off
+     - ``func`` workload
+   * - always-on domain
+     - 11.4 mW
+     - 13.7 mW
+   * - tap beats a cycle
+     - 0.76
+     - 1.29
+   * - decisions a cycle
+     - 0.30
+     - 0.16
+
+The window is short and its traffic is not the design load (more, shorter
+packets, and the tree still drives the partition's clock pins at their
+Liberty capacitance), so 11.4 mW is an estimate of the order only; it
+rests on the session macros' typical-only views as well. A long isolated
+spell at the design load needs a test of its own in the bench.
 
 Bumps and static IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,9 +595,9 @@ figures.
      - goals
      - the locked goals ``width_um`` and ``height_um`` name figures that
        the command does not measure; the die is 172.0 x 344.0 um
-   * - both
+   * - top
      - power in ``iso`` mode
-     - not analysed
+     - estimate only, over a 70-cycle window (below)
 
 Setup and hold are met in every mode and corner at both levels in pass 10
 (top +12.4 and +7.4 ps, partition +18.8 and +6.7 ps), clocks and

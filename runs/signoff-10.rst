@@ -120,3 +120,44 @@ passes in func, iso and shift:
 - mean clk arrival of the partition's registers minus the top's: +4.2 ps
   at SS (441.9 against 437.7 ps), +3.0 ps at FF (289.0 against 286.0);
   host_clk -1.9 and +2.1 ps. Limit 10.
+
+``make checks`` then ran in full on the same layouts, with ``make
+handoff`` beside it, and passes:
+
+- check-scan: the partition's 18 chains (24,480 flops) and the engine's 22
+  chains on both final netlists (27,716 flops, longest 1,410, 4,262 shift
+  cycles) shift every bit through.
+- check-reset (17 control outputs known at all 8,193 samples) and
+  check-isolation (every clamped output low at all 1,692 samples, 196
+  decisions while isolated, 300 in all as predicted) pass.
+- check-utilization: engine 52.7%, partition 63.0%; SLVT 424 of 102,211
+  cells (0.4%), 112 of the top's own 15,295 (0.7%).
+- check-ir-spread (estimate): VDD 1.26%, VDD_SW 1.05%, VSS 1.01%.
+
+Hand-off
+--------
+
+``make handoff`` rebuilt every view and read them back
+(``build/handoff/reports/readback.txt``, top ``final.odb`` 54ce849dfd9f):
+32 interface checks, 24 differ by more than 10 ps, as in the sixth to
+ninth passes. The clocks' mean arrivals in ``izoard_mre_func_clocks.csv``
+(``clk`` 437.7, 341.3 and 286.0 ps at SS, TT and FF) are the ones that
+doc/integration.rst now gives.
+
+``make iso-power`` (``signoff run --only power`` on
+``signoff/izoard_mre_iso_power.toml``, mode ``iso``, workload
+``+test=power``, 521.5 to 587.5 ns) reads 91.86 mW at TT: the partition's
+80.42 mW from its own run, since the command takes no zero power for a
+hardened block, and 11.4 mW for the always-on domain (13.7 mW in the
+``func`` workload). The window is 70 cycles of light traffic (0.76 tap
+beats a cycle against 1.29), so the figure is an estimate of the order
+only.
+
+Left open
+---------
+
+- The top's ir row (``tool:``) and goals row, as in the ninth pass.
+- The hand-off read-back's 24 interface differences above 10 ps.
+- The top's flow figures now carry a 10 ps setup margin. Its global route
+  and ECO repair aim at it, which costs SLVT cells (89 swaps at the top
+  against 28 in the ninth pass).

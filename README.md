@@ -118,16 +118,16 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
 | about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,188 synthesized (66,366 partition, 11,822 top) at depth 16 | signoff-9 I, 13a1fec (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
-| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.7% of its core, the partition 63.0% of its own | signoff-9, e0e2279 | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
+| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.7% of its core, the partition 63.0% of its own | make check-utilization, e1b6dd1 | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
 | signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-9 I, 13a1fec | closed |
-| SLVT at most 32% of cells | 357 of 101,999 standard cells in the engine (0.4%), 313 of them in the partition | make check-utilization, e0e2279 | met |
+| SLVT at most 32% of cells | 424 of 102,211 standard cells in the engine (0.4%), 312 of them in the partition | make check-utilization, e1b6dd1 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
-| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.27%, VSS 0.29%; top VDD 1.06%, VDD_SW 0.69% (drawing the partition's 80.6 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-9 and make check-ir-spread, e0e2279 | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
+| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.27%, VSS 0.29%; top VDD 1.06%, VDD_SW 0.69% (drawing the partition's 80.6 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-10 and make check-ir-spread, e1b6dd1 (partition signoff-9 I) | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
 | flat timing over both levels in every mode and corner | setup +5.7 ps at SS (tap0_data[253] into lane 0), hold +6.7 ps at FF in func, iso and shift; mean clk arrival of the partition 4.2 ps after the top's at SS, 3.0 ps at FF (limit 10); on 13a1fec's top it had failed (hold -0.2 ps, 10.6 ps apart) | make check-flat-timing, e1b6dd1 | met |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
-| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, e0e2279 | met |
-| scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, e0e2279 | met |
+| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, e1b6dd1 | met |
+| scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, e1b6dd1 | met |
 | RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff-9 I, 13a1fec | met; in CI (make signoff-coverage) |
 | mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | signoff-9 I, 13a1fec | met |
 
