@@ -31,6 +31,17 @@ in `signoff/`, and the run records in `runs/`.
 
 ## Status
 
+Release 1.0 is the layout of commit e1b6dd1, built and checked by one
+`make signoff` from a clean checkout in an empty build folder
+(runs/release-1.0.rst, 5 hours). It is not signed off. The partition is
+`SIGNOFF PASS`, under the release bars too. The top is `SIGNOFF OPEN` on
+the ir row, a limit of the check (VSS 2.06% where it draws the
+partition's whole current on one line, with `make check-ir-spread`
+standing in at 1.01%, an estimate), and on the locked goals' names,
+which the command does not measure. Every project check and the hand-off
+views pass on the release layout. The figures of the tenth pass below are
+the release's, since both final databases are the same files.
+
 The design is not signed off. RTL freeze is declared (doc/spec.rst, "RTL
 freeze"), with one change since, the unused `sw_idle` port removed for a
 review finding. RTL coverage runs in CI. Every miss is listed in
