@@ -258,10 +258,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # PARTITION ABSTRACT
 # Each Liberty view is written in a session with one corner loaded, from an
 # SDC without set_driving_cell, so the clock port's driver stays out of the arcs.
+# Its setup and hold arcs then take the margins measured with the derates.
 ABSTRACT_DIR := $(BUILD)/$(PARTITION)/abstract
 
 $(BUILD)/$(PARTITION)/stamps/abstract: $(BUILD)/$(PARTITION)/place.odb $(CELL_LIBS) FORCE
-	@$(STAMP) $@ $< $(ABSTRACT_SDC) $(wildcard $(FLOW)/$(PARTITION)/*.sdc) $(FLOW)/common/abstract.tcl $(COMMON_TCL)
+	@$(STAMP) $@ $< $(ABSTRACT_SDC) $(wildcard $(FLOW)/$(PARTITION)/*.sdc) $(FLOW)/common/abstract.tcl $(COMMON_TCL) \
+	  $(FLOW)/common/check_margins.tcl scripts/handoff_liberty.py
 
 $(PARTITION_LEF): $(BUILD)/$(PARTITION)/stamps/abstract
 	$(call RUN_STAGE,$(PARTITION),abstract_lef,$(FLOW)/common/abstract.tcl,CORNER=none)
@@ -280,7 +282,7 @@ abstract: $(PARTITION_LEF) $(PARTITION_VIEWS)
 # or check reads.
 $(BUILD)/$(PARTITION)/stamps/views: $(BUILD)/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb $(CELL_LIBS) FORCE
 	@$(STAMP) $@ $< $(ABSTRACT_SDC) $(wildcard $(FLOW)/$(PARTITION)/*.sdc) $(FLOW)/common/abstract.tcl $(LAYOUT_TCL) \
-	  SOURCE=$(PARTITION_VIEW_STAGE)
+	  $(FLOW)/common/check_margins.tcl scripts/handoff_liberty.py SOURCE=$(PARTITION_VIEW_STAGE)
 
 $(PARTITION_VIEW_DIR)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/stamps/views
 	$(call RUN_STAGE,$(PARTITION),views_lef,$(FLOW)/common/abstract.tcl,CORNER=none \
@@ -537,10 +539,11 @@ checks-case: $(FLAT_LIBS) $(CELL_LIBS) $(VIEWS)
 # HAND-OFF VIEWS
 # The top's views for chip integration, written from its final database. Each Liberty view is timed in a session
 # with one corner loaded, under the layout's constraints, in which scan_en is free, so that it holds the arcs of
-# both the functional and the shift paths, and its supply pins are then rewritten as power and ground pins. Each
-# mode's SDC is written from its sources with all three corners loaded, with every object named, each budget's
-# reference register resolved and every reason kept, beside the arrival of each clock at each corner. The SPEF
-# files are the sign-off run's own extraction of each level, so a sign-off run must come first.
+# both the functional and the shift paths. Its setup and hold arcs then take the margins measured in the same
+# session with the derates, which the model builder sets aside, and its supply pins are rewritten as power and
+# ground pins. Each mode's SDC is written from its sources with all three corners loaded, with every object named,
+# each budget's reference register resolved and every reason kept, beside the arrival of each clock at each
+# corner. The SPEF files are the sign-off run's own extraction of each level, so a sign-off run must come first.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/$(TOP)/handoff
 HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
@@ -555,11 +558,11 @@ HANDOFF_RUN = commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- f
   $(BUILD)/$(TOP)/final.odb $$(sha256sum $(BUILD)/$(TOP)/final.odb | cut -c1-12), \
   $(BUILD)/$(PARTITION)/final.odb $$(sha256sum $(BUILD)/$(PARTITION)/final.odb | cut -c1-12)
 
-.PHONY: handoff handoff-readback handoff-case signoff iso-power
+.PHONY: handoff handoff-readback handoff-case handoff-checks-case signoff iso-power
 
 $(BUILD)/$(TOP)/stamps/handoff: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(CELL_LIBS) $(VIEWS) $(PARTITION_TIMING_VIEWS) FORCE
-	@$(STAMP) $@ $< $(wildcard $(FLOW)/$(TOP)/*.sdc) $(HANDOFF_TCL) scripts/handoff_sdc.tcl $(LAYOUT_TCL) $(VIEWS) \
-	  $(PARTITION_TIMING_VIEWS)
+	@$(STAMP) $@ $< $(wildcard $(FLOW)/$(TOP)/*.sdc) $(HANDOFF_TCL) $(FLOW)/common/check_margins.tcl scripts/handoff_sdc.tcl \
+	  $(LAYOUT_TCL) $(VIEWS) $(PARTITION_TIMING_VIEWS)
 
 $(HANDOFF_DIR)/$(TOP).lef: $(BUILD)/$(TOP)/stamps/handoff
 	$(call RUN_STAGE,$(TOP),handoff_lef,$(HANDOFF_TCL),CORNER=none HANDOFF_DIR=$(HANDOFF_DIR))
@@ -567,8 +570,11 @@ $(HANDOFF_DIR)/$(TOP).lef: $(BUILD)/$(TOP)/stamps/handoff
 $(HANDOFF_WORK)/$(TOP)_%.lib: $(BUILD)/$(TOP)/stamps/handoff
 	$(call RUN_STAGE,$(TOP),handoff_$*,$(HANDOFF_TCL),CORNER=$* HANDOFF_DIR=$(HANDOFF_WORK))
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_%.lib scripts/handoff_liberty.py
-	$(PYTHON) scripts/handoff_liberty.py $< $@
+$(HANDOFF_WORK)/$(TOP)_%_checks.csv: $(HANDOFF_WORK)/$(TOP)_%.lib
+	@test -s $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_%.lib $(HANDOFF_WORK)/$(TOP)_%_checks.csv scripts/handoff_liberty.py
+	$(PYTHON) scripts/handoff_liberty.py $< $@ --checks $(HANDOFF_WORK)/$(TOP)_$*_checks.csv
 
 $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP)_%_clocks.csv: $(BUILD)/$(TOP)/stamps/handoff
 	$(call RUN_STAGE,$(TOP),handoff_$*,$(HANDOFF_TCL),CORNER="$(CORNERS)" MODE=$* SDC_FILE=$(FLOW)/$(TOP)/$*.sdc \
@@ -656,6 +662,16 @@ handoff-case: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF
 	  $(subst WORK_DIR=$(HANDOFF_WORK),WORK_DIR=$(HANDOFF_WORK)/case,$(READBACK)) > $(HANDOFF_WORK)/case/readback.log 2>&1
 	grep "^FAIL" $(HANDOFF_WORK)/case/readback.log
 	grep -q "^FAIL handoff-readback: block Liberty can't be read" $(HANDOFF_WORK)/case/readback.log
+
+# A margins file that leaves check arcs without a derated value must stop the Liberty view, and a pass here is
+# the error.
+handoff-checks-case: $(HANDOFF_WORK)/$(TOP)_slow.lib
+	@mkdir -p $(HANDOFF_WORK)/case
+	! $(PYTHON) scripts/handoff_liberty.py $< $(HANDOFF_WORK)/case/$(TOP)_slow.lib \
+	  --checks tests/cases/handoff_derate_missing.csv > $(HANDOFF_WORK)/case/checks.log 2>&1
+	cat $(HANDOFF_WORK)/case/checks.log
+	grep -q "^handoff_liberty: [0-9]* check arcs of .* have no margin in tests/cases/handoff_derate_missing.csv" \
+	  $(HANDOFF_WORK)/case/checks.log
 
 # SIGN-OFF
 # Both levels are built to GDS, then signed off, the partition first, since the top's run needs its verdict.

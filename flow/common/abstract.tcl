@@ -27,6 +27,13 @@ read_db $level_dir/$source_stage.odb
 if {$source_stage ne "place"} {
   set ::clock_tree_built 1
 }
+
+# The model builder sets the port delays aside, and the check margins below must be timed without them. OpenSTA
+# can't unset an input delay that has a reference pin, so they are skipped while the constraints are read.
+rename set_input_delay {}
+proc set_input_delay {args} {}
+rename set_output_delay {}
+proc set_output_delay {args} {}
 read_constraints
 set_parasitics
 if {$source_stage in {route eco final}} {
@@ -34,7 +41,7 @@ if {$source_stage in {route eco final}} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_${corner}_model.lib
 
 # MEAN CLOCK ARRIVAL
 # The view gives only the earliest and the latest register's clock, and a
@@ -45,3 +52,11 @@ foreach clock [all_clocks] {
   puts $file [format "%s %.2f" [get_full_name $clock] [mean_clock_arrival [get_full_name $clock]]]
 }
 close $file
+
+# DERATED CHECKS
+# The top's derate does not scale the view's setup and hold arcs, so they take the margins measured with the
+# block's own derates.
+source $flow_dir/common/check_margins.tcl
+write_check_margins $abstract_dir/${level}_${corner}_checks.csv
+exec python3 scripts/handoff_liberty.py $abstract_dir/${level}_${corner}_model.lib $abstract_dir/${level}_$corner.lib \
+  --checks $abstract_dir/${level}_${corner}_checks.csv --signal-supplies >@ stdout

@@ -67,8 +67,18 @@ if {[info exists ::env(MODE)]} {
 
 # TIMING VIEW
 # write_timing_model adds a driving cell's delay to every arc that starts at its port, and set_drive does not
-# remove one, so set_driving_cell is skipped while the constraints are read.
+# remove one, so set_driving_cell is skipped while the constraints are read. The port delays are skipped too: the
+# model builder sets them aside anyway, the check margins below must be timed without them, and OpenSTA can't
+# unset an input delay that has a reference pin (sdc.tcl).
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_input_delay {}
+proc set_input_delay {args} {}
+rename set_output_delay {}
+proc set_output_delay {args} {}
 read_constraints
 write_timing_model -library_name ${level}_$corner -cell_name $level $handoff_dir/${level}_$corner.lib
+
+# CHECK MARGINS
+source $flow_dir/common/check_margins.tcl
+write_check_margins $handoff_dir/${level}_${corner}_checks.csv
