@@ -15,11 +15,13 @@ the specification. These notes say what the chip top must provide, what it
 receives, and how the views were checked.
 
 Every figure below names the run that made it. The figures marked
-"pass 10" come from the tenth layout pass: ``make handoff`` on the layout
-of the flow of commit e1b6dd1, with the top's ``final.odb`` 54ce849dfd9f
-and the partition's 1c91790f8249 (the ninth pass's trial I, unchanged),
-and the sign-off reports of that pass (runs/signoff-10.rst). Figures
-marked "pass 9" come from the ninth pass (runs/signoff-9.rst, flow of
+"pass 11" come from the eleventh layout pass: ``make handoff`` on the
+layout of the flow of commit 3e4b953, with the top's ``final.odb``
+9e40839f8d3e and the partition's 1c91790f8249 (the ninth pass's trial I,
+rebuilt to the same file), and the sign-off reports of that pass
+(runs/signoff-11.rst). Release 1.0 is the tenth pass's layout, and
+figures marked "pass 10" come from it (flow of e1b6dd1, top ``final.odb``
+54ce849dfd9f, runs/signoff-10.rst). Figures marked "pass 9" come from the ninth pass (runs/signoff-9.rst, flow of
 13a1fec, top ``final.odb`` fb922d667187). Figures marked "pass 8" come from the eighth pass
 (runs/signoff-8.rst, flow of 40a04c2, top ``final.odb`` 4cf634e7a953,
 partition 5d3b734dee93), "pass 7" from the seventh (runs/signoff-7.rst),
@@ -31,18 +33,24 @@ Figures still marked "pass 4" come from the fourth pass (outline 167 x
 figure, the report is named, and the report of the final run is the
 reference.
 
-Read-back of pass 10 (``build/handoff/reports/readback.txt``): 32
-interface checks compared, 24 differ by more than 10 ps, as in passes 6
-to 9. The abstract is optimistic for inputs: in setup by 21 to 37 ps (tap
-inputs 21.9 and 22.2 ps, mirror ready inputs 21.4 to 24.7 ps, the
-sequencer 24.7 ps, ``scan_in`` 36.2 ps; ``punt_ready`` within 1 ps) and
-in hold by 30 to 45 ps, while for outputs it is within 8 ps in setup and
-pessimistic in hold by 27 to 47 ps, except the punt outputs, 48.6 ps
-optimistic in hold. The reset inputs read 158 and 410 ps optimistic in
-setup. The flat side of this comparison reads the kit's
+Read-back of pass 11 (``build/handoff/reports/readback.txt``), the first
+with derated check arcs in both levels' views: 32 interface checks
+compared, 17 differ by more than 10 ps (24 in pass 10). Input setup is
+now pessimistic at every interface, by 7 to 14 ps (tap inputs 8.4 and
+8.7 ps, mirror ready 6.6 to 13.9 ps, ``punt_ready`` 11.3 ps, the
+sequencer 9.5 ps, ``scan_in`` 7.2 ps), where pass 10 read it 21 to 37 ps
+optimistic. The view therefore reads ``tap1_data[135]`` at -4.0 ps at SS,
+where flat timing gives +4.4 ps. Input hold is optimistic by 8 to 20 ps
+(30 to 45 ps in pass 10). Output setup agrees within 10 ps, and output
+hold stays pessimistic by 20 to 51 ps, except the punt outputs, 67.2 ps
+optimistic. The reset inputs read 146 and 403 ps optimistic in setup, as
+before. The remaining input differences were not traced in this pass. A
+likely part is the common clock path between a budget's reference
+register and the capturing register, whose derate flat timing takes back
+and a view can't. The flat side of this comparison reads the kit's
 sequential libraries as they are, so in ``shift`` it does not time
 registers behind a clock gate (the limit that ``make check-flat-timing``
-works round); its ``shift`` rows cover the ungated registers only.
+works round). Its ``shift`` rows cover the ungated registers only.
 
 Hand-off views
 --------------
@@ -74,7 +82,9 @@ databases of both levels, after a sign-off run has left its extractions in
    * - ``izoard_mre_{slow,typical,fast}.lib``
      - the timing model at SS, TT and FF, each written in a session with
        only that corner loaded, with VDD, VDD_SW and VSS as power and
-       ground pins
+       ground pins. The setup and hold arcs of the inputs carry the
+       block's own derate (see below); the delay arcs do not, since
+       the chip's derate applies to them.
    * - ``izoard_mre_{func,iso,shift}.sdc``
      - the constraints of each mode as plain SDC that sources no other
        file, with the reason of every exception as a comment above it
@@ -89,6 +99,20 @@ databases of both levels, after a sign-off run has left its extractions in
        one RC set, so the three files of a level are the same.
    * - ``reports/``
      - the pin map, the power-intent check and the read-back report
+
+OpenSTA's model writer sets the SDC's derates aside, and a chip's
+derate scales delays but not check arcs, so input setup and hold read
+from the bare model are optimistic by 5% of the data and clock paths
+(the read-back figures of passes 5 to 10 predate this correction). The
+session that writes each model therefore measures every input's setup
+and hold margin again with the derates in force, and
+``scripts/handoff_liberty.py`` writes those margins into the view. The
+margins are kept beside the model, in
+``build/izoard_mre/handoff/izoard_mre_<corner>_checks.csv``, with the
+data and clock delays and the endpoint that set each one. The step fails
+if a check arc has no margin or a margin has no arc. The partition's own
+views, which the top's layout and sign-off read, are written the same
+way since pass 11.
 
 The Liberty views time the top level only, with the partition as its own
 timing view. For hold across the partition boundary, and for any flat
@@ -219,12 +243,12 @@ Insertion delay
 Port budgets count from the mean clock arrival at the block's registers,
 so the chip top's tree must reach ``clk`` and ``host_clk`` early by the
 mean insertion delay below at each corner. The table is
-``izoard_mre_func_clocks.csv`` of pass 10, the register arrivals of the
+``izoard_mre_func_clocks.csv`` of pass 11, the register arrivals of the
 top level with the partition timed by its views. The sign-off run of pass
-10 measured the same means (437.7, 341.3 and 286.0 ps for ``clk``). In
-flat timing of both levels (``make check-flat-timing``, pass 10) the
-partition's registers lie 4.2 ps (SS) and 3.0 ps (FF) after these means
-for ``clk``, and 1.9 ps before (SS) and 2.1 ps after (FF) for
+11 measured the same means (455.5, 353.8 and 295.3 ps for ``clk``). In
+flat timing of both levels (``make check-flat-timing``, pass 11) the
+partition's registers lie 2.0 ps (SS) and 1.0 ps (FF) after these means
+for ``clk``, and 1.8 ps before (SS) and 0.8 ps after (FF) for
 ``host_clk``, in every mode.
 
 .. list-table::
@@ -239,39 +263,39 @@ for ``clk``, and 1.9 ps before (SS) and 2.1 ps after (FF) for
      - registers
    * - ``clk``
      - SS
-     - 437.7 ps
-     - 419.4 ps
-     - 458.9 ps
+     - 455.5 ps
+     - 429.3 ps
+     - 478.7 ps
      - 3,254
    * - ``clk``
      - TT
-     - 341.3 ps
-     - 323.8 ps
-     - 360.4 ps
+     - 353.8 ps
+     - 337.6 ps
+     - 375.9 ps
      - 3,254
    * - ``clk``
      - FF
-     - 286.0 ps
-     - 268.6 ps
-     - 304.6 ps
+     - 295.3 ps
+     - 283.0 ps
+     - 317.2 ps
      - 3,254
    * - ``host_clk``
      - SS
-     - 192.8 ps
-     - 192.8 ps
-     - 192.8 ps
+     - 190.9 ps
+     - 190.9 ps
+     - 190.9 ps
      - 2
    * - ``host_clk``
      - TT
-     - 142.7 ps
-     - 142.7 ps
-     - 142.7 ps
+     - 141.5 ps
+     - 141.4 ps
+     - 141.5 ps
      - 2
    * - ``host_clk``
      - FF
-     - 113.6 ps
-     - 113.6 ps
-     - 113.6 ps
+     - 112.4 ps
+     - 112.4 ps
+     - 112.5 ps
      - 2
 
 Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
@@ -548,7 +572,9 @@ merged sign-off extraction under the same SDC. ``reports/readback.txt``
 gives the difference at the worst port of each interface, and
 ``reports/readback.csv`` every mode and corner. ``make handoff-case``
 shows the read-back failing on a truncated Liberty view
-(``tests/cases/handoff_truncated.lib``).
+(``tests/cases/handoff_truncated.lib``), and ``make handoff-checks-case``
+the Liberty step failing on margins that leave check arcs without a value
+(``tests/cases/handoff_derate_missing.csv``).
 
 In pass 5 (``readback.txt``, every mode; the difference is abstract
 slack less flat slack at the worst port of each interface) the abstract
@@ -575,10 +601,10 @@ and are listed apart.
 What is not signed off
 ----------------------
 
-In pass 10 the partition is signed off (``SIGNOFF PASS izoard_sw``, also
-under the release bars; its layout is the ninth pass's) and the top is
-not. These are the top's open items (runs/signoff-10.rst), with their
-figures.
+In pass 11 the partition is signed off (``SIGNOFF PASS izoard_sw``; its
+layout is the ninth pass's, rebuilt to the same file, which release 1.0
+also passed under the release bars) and the top is not. These are the
+top's open items (runs/signoff-11.rst), with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -586,25 +612,30 @@ figures.
 
    * - level
      - check
-     - pass 10
+     - pass 11
    * - top
      - static IR drop
      - VSS 2.06% at ``u_sw``'s centre line against 2.0%, a limit of the
-       check (the project's spread estimate is in runs/signoff-9.rst)
+       check (the project's spread estimate is in the README's table)
    * - top
      - goals
      - the locked goals ``width_um`` and ``height_um`` name figures that
        the command does not measure; the die is 172.0 x 344.0 um
    * - top
      - power in ``iso`` mode
-     - estimate only, over a 70-cycle window (below)
+     - estimate only, over a 70-cycle window in pass 10 (below)
+   * - top
+     - Liberty read-back
+     - 17 of 32 interfaces differ from flat timing by more than 10 ps
+       (above)
 
-Setup and hold are met in every mode and corner at both levels in pass 10
-(top +12.4 and +7.4 ps, partition +18.8 and +6.7 ps), clocks and
-electrical pass at both (partition clock slew 50.6 ps, port skew 45.3 ps
-against 47.15 ps), and the partition's static IR drop is within its share
-(VDD_SW 0.27%, VSS 0.29%). Flat timing of both levels passes in every mode
-(setup +5.7 ps at SS, hold +6.7 ps at FF; runs/signoff-10.rst).
+Setup and hold are met in every mode and corner at both levels in pass 11
+(top +4.4 and +9.0 ps against the partition's derated views, partition
++18.8 and +6.7 ps), clocks and electrical pass at both (partition clock
+slew 50.6 ps, port skew 45.3 ps against 47.15 ps), and the partition's
+static IR drop is within its share (VDD_SW 0.27%, VSS 0.29%). Flat timing
+of both levels passes in every mode (setup +0.5 ps at SS on
+``tap1_data[135]``, hold +6.7 ps at FF; runs/signoff-11.rst).
 
 What the chip top provides
 --------------------------

@@ -920,3 +920,73 @@ this file.
      -
      - 0
      - 2,143; signoff-10.rst
+   * - signoff-11
+     - 3e4b953
+     - izoard_sw
+     - all stages on a new machine (same final.odb as the release, 1c91790f8249); sign-off SIGNOFF PASS
+     - +18.8
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 15,665; signoff-11.rst
+   * - signoff-11
+     - 3e4b953
+     - izoard_mre
+     - clock tree (derated partition views; setup figures from here on carry the flow's 10 ps margin)
+     - -11.2
+     - -84
+     - -7.1 (FF)
+     -
+     -
+     - 2,129; signoff-11.rst
+   * - signoff-11
+     - 3e4b953
+     - izoard_mre
+     - global route (u_sw/scan_en hold left at -42.0)
+     - +1.2
+     - 0
+     - -42.0 (FF)
+     - 0
+     -
+     - 2,144; signoff-11.rst
+   * - signoff-11
+     - 3e4b953
+     - izoard_mre
+     - detailed route
+     - -8.6
+     - -77
+     - -27.4 (FF)
+     -
+     - 0
+     - 2,144; signoff-11.rst
+   * - signoff-11
+     - 3e4b953
+     - izoard_mre
+     - ECO (80 SLVT, 220 delay cells)
+     - -9.6
+     - -15
+     - +6.8 (FF)
+     -
+     - 0
+     - 2,157; signoff-11.rst
+   * - signoff-11
+     - 3e4b953
+     - izoard_mre
+     - second ECO (7 SLVT, 7 delay cells)
+     - -0.9
+     - -3
+     - +8.8 (FF)
+     -
+     - 0
+     - 2,157; signoff-11.rst
+   * - signoff-11
+     - 3e4b953
+     - izoard_mre
+     - sign-off (SIGNOFF OPEN: ir, goals)
+     - +4.4
+     - 0
+     - +9.0 (FF)
+     -
+     - 0
+     - 2,157; signoff-11.rst

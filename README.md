@@ -12,16 +12,17 @@ the board can turn off behind clamps in the always-on top (`izoard_mre`).
 
 ![izoard_mre floorplan](doc/layout.png)
 
-The routed top with the routed partition merged in (tenth pass, run
-signoff-10, layout of the flow of commit e1b6dd1, which the picture's
-caption names; the partition's layout is the ninth pass's trial I), drawn by `scripts/layout_image.py` from the final GDS and
+The routed top with the routed partition merged in (eleventh pass, run
+signoff-11, layout of the flow of commit 3e4b953, which the picture's
+caption names; the partition's layout is the ninth pass's trial I, and
+release 1.0's top is the tenth pass's, in runs/signoff-10-routing.png), drawn by `scripts/layout_image.py` from the final GDS and
 DEF of both levels, as `make final` does in
 `build/izoard_mre/reports/layout.png`: the always-on west column with the
 two lanes and their session macros, the partition `izoard_sw` with its
 eight buffer banks, four punt FIFO macros and standard cells shaded by
 unit, the east clamp strip and the north and south bands, and the M8 rows
 and M9 straps faint. The routing of the same layout is in
-`runs/signoff-10-routing.png`.
+`runs/signoff-11-routing.png`.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`, `power_intent.upf`), the RTL in
@@ -41,6 +42,20 @@ standing in at 1.01%, an estimate), and on the locked goals' names,
 which the command does not measure. Every project check and the hand-off
 views pass on the release layout. The figures of the tenth pass below are
 the release's, since both final databases are the same files.
+
+The eleventh pass (runs/signoff-11.rst, flow of 3e4b953) is the state
+of main after the release. Both levels were built again from synthesis on
+a new build machine, and the partition's `final.odb` came out the same
+file as the release's. The timing views that the partition hands to the
+top, and the engine's hand-off views, now carry the block's own 5% derate
+in their setup and hold arcs, which OpenSTA's model writer had left out,
+so the top was laid out and signed off against derated partition inputs.
+The top is `SIGNOFF OPEN izoard_mre` on the same two rows (27 passed;
+setup +4.4 ps at SS, hold +9.0 ps at FF). The hand-off read-back now
+differs by more than 10 ps at 17 of 32 interfaces (24 before), with input
+setup on the pessimistic side. A study of the M8 rows' phase showed the
+ir check's VSS and VDD_SW figures trading up to 1.4 points with the same
+metal, which keeps that row a limit of the check.
 
 The design is not signed off. RTL freeze is declared (doc/spec.rst, "RTL
 freeze"), with one change since, the unused `sw_idle` port removed for a
@@ -120,25 +135,25 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +18.8 ps (signoff-9 I, 13a1fec), top +12.4 ps, met in every mode and corner at both levels; flat timing +5.7 ps | signoff-10, e1b6dd1 | met at both levels and flat |
-| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-10, e1b6dd1 (partition signoff-9 I) | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off: partition +6.7 ps at FF (signoff-9 I, 13a1fec), top +7.4 ps, met in every mode and corner at both levels; flat timing +6.7 ps | signoff-10, e1b6dd1 | met at both levels and flat |
-| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-10, e1b6dd1 (partition signoff-9 I) | partition signed off (SIGNOFF PASS, also under the release bars); top open only on IR as a tool limit and the goals' names (signoff/pending) |
-| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off meets setup and hold on every port at both levels, and flat timing meets them too | signoff-10, e1b6dd1 | met |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +18.8 ps (signoff-9 I, 13a1fec, rebuilt to the same file in signoff-11), top +4.4 ps against the partition's derated views (+12.4 ps in the release, signoff-10, e1b6dd1), met in every mode and corner at both levels; flat timing +0.5 ps on the same path (make check-flat-timing, 3e4b953; +5.7 ps in the release) | signoff-11, 3e4b953 | met at both levels and flat |
+| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-11, 3e4b953 (partition signoff-9 I) | met |
+| hold at SS and FF, 8 ps uncertainty | sign-off: partition +6.7 ps at FF (signoff-9 I, 13a1fec), top +9.0 ps (+7.4 ps in the release), met in every mode and corner at both levels; flat timing +6.7 ps (inside the partition) | signoff-11, 3e4b953 | met at both levels and flat |
+| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-11, 3e4b953 (partition signoff-9 I) | partition signed off (SIGNOFF PASS, also under the release bars); top open only on IR as a tool limit and the goals' names (signoff/pending) |
+| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off meets setup and hold on every port at both levels, and flat timing meets them too | signoff-11, 3e4b953 | met |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
 | about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,188 synthesized (66,366 partition, 11,822 top) at depth 16 | signoff-9 I, 13a1fec (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
-| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.7% of its core, the partition 63.0% of its own | make check-utilization, e1b6dd1 | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
+| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.7% of its core, the partition 63.0% of its own | make check-utilization, 3e4b953 | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
 | signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-9 I, 13a1fec | closed |
-| SLVT at most 32% of cells | 424 of 102,211 standard cells in the engine (0.4%), 312 of them in the partition | make check-utilization, e1b6dd1 | met |
+| SLVT at most 32% of cells | 404 of 102,344 standard cells in the engine (0.4%), 312 of them in the partition | make check-utilization, 3e4b953 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
-| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.27%, VSS 0.29%; top VDD 1.06%, VDD_SW 0.69% (drawing the partition's 80.6 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.26%, VDD_SW 1.05%, VSS 1.01% (estimate) | signoff-10 and make check-ir-spread, e1b6dd1 (partition signoff-9 I) | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
-| flat timing over both levels in every mode and corner | setup +5.7 ps at SS (tap0_data[253] into lane 0), hold +6.7 ps at FF in func, iso and shift; mean clk arrival of the partition 4.2 ps after the top's at SS, 3.0 ps at FF (limit 10); on 13a1fec's top it had failed (hold -0.2 ps, 10.6 ps apart) | make check-flat-timing, e1b6dd1 | met |
+| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.27%, VSS 0.29%; top VDD 1.09%, VDD_SW 0.69% (drawing the partition's 80.4 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current (moving the M8 rows by up to 2 um with the same metal trades up to 1.4 points between VSS and VDD_SW in the grid estimate, runs/signoff-11.rst); with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.18%, VDD_SW 1.05%, VSS 1.05% (estimate) | signoff-11 and make check-ir-spread, 3e4b953 (partition signoff-9 I) | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
+| flat timing over both levels in every mode and corner | setup +0.5 ps at SS (tap1_data[135] into lane 1), hold +6.7 ps at FF in func, iso and shift; mean clk arrival of the partition 2.0 ps after the top's at SS, 1.0 ps at FF (limit 10) | make check-flat-timing, 3e4b953 | met |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
-| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, e1b6dd1 | met |
-| scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, e1b6dd1 | met |
+| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, 3e4b953 | met |
+| scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, 3e4b953 | met |
 | RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff-9 I, 13a1fec | met; in CI (make signoff-coverage) |
 | mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | signoff-9 I, 13a1fec | met |
 
