@@ -486,18 +486,18 @@ measured by ``make iso-power`` (``signoff/izoard_mre_iso_power.toml``)
 over the first rail-off spell of the bench's power test, from the fall of
 ``pwr_sw_rst_n`` to its rise (70 cycles of ``clk``, 521.5 to 587.5 ns).
 Sign-off has no notion of a rail that is off and takes no zero power for
-a hardened block, so its figure (91.86 mW in pass 10, TT) still holds the
+a hardened block, so its figure (91.89 mW in pass 11, 91.86 mW in pass 10, TT) still holds the
 partition's own 80.42 mW, and we read the always-on domain as the rest.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - pass 10, TT
+   * - pass 11, TT
      - ``iso``, rail off
      - ``func`` workload
    * - always-on domain
-     - 11.4 mW
+     - 11.5 mW (11.4 mW in pass 10)
      - 13.7 mW
    * - tap beats a cycle
      - 0.76
@@ -623,7 +623,7 @@ top's open items (runs/signoff-11.rst), with their figures.
        the command does not measure; the die is 172.0 x 344.0 um
    * - top
      - power in ``iso`` mode
-     - estimate only, over a 70-cycle window in pass 10 (below)
+     - estimate only, over a 70-cycle window (below)
    * - top
      - Liberty read-back
      - 17 of 32 interfaces differ from flat timing by more than 10 ps

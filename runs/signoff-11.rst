@@ -244,6 +244,11 @@ likely part is the clock path that a budget's reference register shares
 with the capturing register, whose derate flat timing takes back and a
 view can't.
 
+``make iso-power`` (``signoff run --only power``, mode ``iso``, the same
+70-cycle window) reads 91.89 mW at TT, the partition's 80.42 mW from its
+own run in it, so the always-on domain draws 11.5 mW against 13.7 mW in
+the ``func`` workload (11.4 mW in the tenth pass), an estimate.
+
 Left open
 ---------
 
@@ -253,4 +258,3 @@ Left open
 - Flat setup at the tap inputs is down to +0.5 ps (+5.7 ps in the tenth
   pass). The top's flow aims 10 ps beyond sign-off against the views, and
   sign-off reads the path 3.9 ps better than flat timing.
-- ``make iso-power`` was not run again; its figure is the tenth pass's.
