@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 18000                    # planned top-level logic of about 9,000 cells, doubled as a ceiling
 
 [limits]
-ir_drop_pct = 2.0                # 3% at 1.25 times the full-buffer workload is 2.4% at the workload; 2.0 here, 0.4 in izoard_sw
+ir_drop_pct = 2.1                # 3% at 1.25 times the full-buffer workload is 2.4% at the workload; 2.1 here, 0.3 in izoard_sw
 
 [routing]
 top_layer = "M7"                 # signals on M1 to M7
@@ -72,11 +72,11 @@ min = 59100
 max = 59240
 
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 min = 171.9
 max = 172.1
 
 [[goal]]
-figure = "height_um"
+figure = "die_height_um"
 min = 343.9
 max = 344.1

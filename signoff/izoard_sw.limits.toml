@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 88000                    # planned partition logic of about 44,000 cells, doubled as a ceiling
 
 [limits]
-ir_drop_pct = 0.4                # this level's share of the 2.4% at the workload; izoard_mre holds 2.0
+ir_drop_pct = 0.3                # this level's share of the 2.4% at the workload; izoard_mre holds 2.1
 
 [routing]
 top_layer = "M7"
