@@ -450,8 +450,9 @@ unaffected.
 Isolation (``pwr_iso_en``). When ``pwr_iso_en`` is registered high, every
 output of the switched domain is forced low at the always-on side: mirror
 valid, sop, eop and data from the next cycle, punt outputs from the second
-``host_clk`` edge after that. The switched domain is also reset. Isolation
-in mid-packet therefore ends a channel's packet without ``eop``, and the
+``host_clk`` edge after that. The switched domain enters reset at the
+rising edge of ``clk`` that registers ``pwr_iso_en`` high. Isolation in
+mid-packet therefore ends a channel's packet without ``eop``, and the
 receiver must discard such a packet. Decisions are unaffected.
 
 The power sequence is:

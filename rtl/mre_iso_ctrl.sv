@@ -69,7 +69,10 @@ module mre_iso_ctrl #(
     pwr_sw_rst_q <= pwr_sw_rst_n;
   end
 
-  assign hold = ~pwr_sw_rst_q | ~open_status_q;
+  // The pin itself joins the hold, so the domain enters reset at the edge that closes the mirror clamps,
+  // ahead of the punt clamps. The registered state alone would leave the first clamped cycle out of reset,
+  // and the partition would hand its word to a closed clamp.
+  assign hold = ~pwr_sw_rst_q | ~open_status_q | pwr_iso_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

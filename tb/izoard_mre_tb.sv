@@ -1421,6 +1421,10 @@ module izoard_mre_tb;
     checkpoint("stalled last beat");
 
     idle_across_head();
+
+    isolation_across_head(1);
+    isolation_across_head(6);
+    checkpoint("isolation across a streaming head");
   endtask
 
   // IDLE BIT ACROSS ONE HEAD
@@ -1467,6 +1471,63 @@ module izoard_mre_tb;
         report_error($sformatf("idle bit read 1 for a read %0d cycles after the sop of a head in flight", offset));
     $display("idle bit 0 for reads %0d to %0d cycles after the sop", first_busy, last_busy);
     checkpoint("idle across one head");
+  endtask
+
+  // ISOLATION ACROSS A STREAMING HEAD
+  // An 8-beat head streams on mir0 with ready high, and pwr_iso_en rises while data word 6 is offered, so data
+  // word 7 meets the first clamped cycle. The switched domain must be in reset from that cycle until 8 cycles
+  // after pwr_iso_en falls, and the receiver must take no further word of the head. After a single cycle the
+  // clamps open again at once, so a word handed to the closed clamp shows as a packet with a word missing.
+  task automatic isolation_across_head(int iso_cycles);
+    longint stamp;
+    longint rise;
+    Head    head = null;
+    bit     offered = 0;
+    int     words;
+
+    void'(write_session(17, 1, 32'hFFFF_FFFF, 4'b0001, 8, 17));
+    all_ready(READY_ON);
+    settle(10);
+    stamp = put_head(1, 0, 17, 8);
+
+    // Isolation from data word 6
+    for (int waited = 0; waited < 600 && !offered; waited++) begin
+      @(negedge clk);
+      head = head_of(stamp);
+      offered = head != null && head.beats.size() == 8 && mir_valid[0] && !mir_sop[0] &&
+                mir_data[0] === head.beats[5];
+    end
+    if (!offered) begin
+      report_error("mir0 never offered data word 6 of the streaming head");
+      return;
+    end
+    pwr_iso_en = 1;
+    rise = cycle;
+
+    // The header and data words 1 to 6 pass before the clamps close.
+    words = 7;
+    repeat (iso_cycles) @(negedge clk);
+    pwr_iso_en = 0;
+
+    // Receiver with ready high
+    for (int waited = 0; waited < iso_cycles + 30; waited++) begin
+      int index = 0;
+      @(negedge clk);
+      if (!mir_valid[0])
+        continue;
+      words++;
+      foreach (head.beats[beat])
+        if (mir_data[0] === head.beats[beat])
+          index = beat + 1;
+      if (cycle <= rise + iso_cycles + 8)
+        report_error($sformatf("mir0 valid %0d cycles after pwr_iso_en rose for %0d, still in reset", cycle - rise,
+                               iso_cycles));
+      if (!mir_sop[0] && index > 0)
+        report_error($sformatf("mir0 took data word %0d of head %0d after the clamps closed on data word 7",
+                               index, head.id));
+      if (!mir_sop[0] && mir_eop[0] && words != 9)
+        report_error($sformatf("mir0 receiver accepted head %0d with %0d of its 9 words", head.id, words));
+    end
   endtask
 
   // QUEUE FULL AND ONE-BEAT HEADS
