@@ -645,7 +645,8 @@ What the chip top provides
   reset.
 - ``clk`` and ``host_clk``, asynchronous to each other, each reaching the
   block early by the mean insertion delay of its corner, with ``host_clk``
-  also clocking the host's punt receiver.
+  also clocking the host's punt receiver. ``host_clk`` may stop only
+  while ``host_rst_n`` is low.
 - ``pwr_iso_en`` and ``pwr_sw_rst_n`` from the power sequencer, within
   the budget that the specification gives them.
 - Tap lanes that present beats as the interface specification defines

@@ -226,6 +226,9 @@ head.
    * - ``[95:32]``
      - write data (64 bits, the register's width right-aligned)
 
+Other bits of the sop beat, and write data above the register's width,
+are ignored.
+
 Timing. A command whose sop beat is on lane 0 in cycle t completes at the
 edge that ends cycle t+2:
 
@@ -235,7 +238,9 @@ edge that ends cycle t+2:
   ``lfsr_L(t+3)`` is the written seed;
 - a session-row read returns the row as it was before a write completing
   at the same edge (a read in the head right after a one-beat write of
-  the same row returns the old row).
+  the same row returns the old row);
+- a seed read returns every seed write before it, the one in the head
+  right before it included.
 
 Reads are answered on the punt channel. A read is lost while the
 switched domain is in reset or isolated (counted as unavailable on lane
@@ -318,11 +323,13 @@ the error bit set.
 The partition is idle when no head is in flight in the write port, every
 copy queue is empty, every copy engine is idle, the mirror ports' output
 and skid registers are empty, the punt FIFO is empty on both sides and no
-response is held. A status read samples the partition a fixed number of
-cycles after its sop. The idle bit is 0 without a break from the cycle in
-which a forwarded head enters the partition until the last word of its
-last copy has been transferred, so reads issued in successive cycles
-across one head see it at 0 in one unbroken run.
+response is held. A status read whose sop is in cycle t samples idle in
+cycle t+3 and the free-slot count in cycle t+1. The idle bit is 0 without
+a break from the cycle in which a forwarded head enters the partition
+until the last word of its last copy has been transferred, so reads
+issued in successive cycles across one head see it at 0 in one unbroken
+run. Idle is 1 again at most 5 cycles after the last word on any channel
+has been transferred.
 
 Packets on the mirror and punt channels
 ---------------------------------------
@@ -384,10 +391,19 @@ this order, with the first that fails giving the drop reason:
 
 1. a slot is free (lane 0 takes slots from the low end of the free map
    and lane 1 from the high end; when both lanes are admitted in the same
-   cycle and one slot is free, lane 0 takes it and lane 1 drops);
+   cycle and one slot is free, lane 0 takes it and lane 1 drops). A copy
+   completes when its stripes have been read, so with its receiver
+   stalled a copy engine frees the slots of up to two copies whose words
+   it still holds. A mirror port may hold words of one more completed
+   copy, and the punt FIFO of as many as fit in it.
 2. every destination queue in the mask has a credit (a queue holds 16
    entries, ``COPY_QUEUE_DEPTH``; credits are taken at admission, lane 0
-   first within a cycle, and returned when the entry is popped);
+   first within a cycle, and returned when the entry's header leaves the
+   copy engine). A destination stalled while empty takes
+   ``COPY_QUEUE_DEPTH`` copies and those whose headers have left its copy
+   engine. That is one copy for a mirror channel, whose port holds two
+   words, and for punt every copy whose header is among the 67 words that
+   fill the 64-word FIFO and three output registers.
 3. the lane's stripe registers have room for the head's first stripe.
 
 A dropped head is counted once, by lane and reason, and nothing of it is
@@ -431,10 +447,14 @@ which is at most 16 cycles after the last reset condition ends. A sop
 before that may be counted as unavailable.
 Decisions are unaffected. The channels' ``valid`` outputs are low from
 the first edge of their clock after the switched domain enters reset.
+With ``host_clk`` slower than 800 MHz, punt packets and responses that
+reach the FIFO within three ``host_clk`` periods and three ``clk`` cycles
+after ``sw_rst_n`` rises may be discarded, and are then counted at 0x10C.
 
 Host reset (``host_rst_n``). The host side of the punt FIFO and the punt
-port are reset, and the punt clamps close at once. They leave reset at
-the second rising edge of ``host_clk`` after ``host_rst_n`` rises, and
+port are reset, and the punt clamps close at once. They leave reset, and
+the punt clamps open, at the second rising edge of ``host_clk`` after
+``host_rst_n`` rises, and
 the main side learns this through a two-stage synchronizer on ``clk``. A
 configuration read whose sop is in cycle c is discarded if ``host_rst_n``
 is still low at the rising edge of ``clk`` that ends cycle c+1. The main side sees the
@@ -443,7 +463,8 @@ the rest of the packet it is writing and every later packet, counting
 each packet from which it discarded words. Responses held or arriving
 while it discards are discarded and counted the same way. It stops discarding at the
 first packet boundary after both sides of the FIFO have left reset, so the
-host always receives whole packets that begin with a header. Copies to
+host always receives whole packets that begin with a header. Words
+already in the FIFO or the punt port are lost and not counted. Copies to
 punt keep completing, so slots still free. Mirror channels are
 unaffected.
 
@@ -496,11 +517,11 @@ Outcomes where requests meet
    * - a configuration response and a punt packet
      - the response goes first at the next packet boundary
    * - stripe access by both lanes and copy engines
-     - one access per cycle: stripe writes first, lanes alternating when
-       both wait, with lane 0 first after the switched domain leaves
-       reset, then reads, copy engines in round-robin order; no cycle is
-       idle while a request waits (the order among the copy engines is
-       free to the testbench)
+     - one access per cycle: stripe writes first, and when both lanes wait,
+       the lane that did not make the last stripe write goes first, lane 0
+       after the switched domain leaves reset; then reads, copy engines in
+       round-robin order; no cycle is idle while a request waits (the
+       order among the copy engines is free to the testbench)
 
 Partition boundary
 ------------------
@@ -526,7 +547,8 @@ may admit.
        ``clk``
    * - ``host_rst_n``
      - in
-     - host reset
+     - host reset. ``punt_valid`` falls at the first ``host_clk`` edge
+       after ``host_rst_n`` falls (the top's clamps close at once).
    * - ``wrL_valid``, ``wrL_sop``, ``wrL_eop``, ``wrL_data[255:0]``
      - in
      - forwarded beats of a sampled head; ``eop`` also on the beat where
