@@ -154,10 +154,16 @@ module izoard_sw #(
     .rst_sync_n (host_rst_sync_n)
   );
 
-  mre_reset_sync u_host_seen_sync (
-    .clk        (clk),
-    .rst_n      (host_rst_n),
-    .rst_sync_n (host_seen_sync_n)
+  // The write side takes the host reset as data, so it enters clk through a
+  // plain synchronizer and both of its edges are synchronous. An asynchronous
+  // assertion would reach registers that the host reset does not clear.
+  mre_sync #(
+    .WIDTH (1)
+  ) u_host_seen_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (host_rst_n),
+    .q     (host_seen_sync_n)
   );
 
   assign rst           = !rst_sync_n;

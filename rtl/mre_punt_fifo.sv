@@ -52,7 +52,6 @@ module mre_punt_fifo (
   logic         open;
   logic         engine_take;
   logic         take;
-  logic         take_eop;
   logic         store;
   logic         in_packet_next;
   logic         response_waiting;
@@ -78,14 +77,15 @@ module mre_punt_fifo (
 
   // ACCEPT
   // Words are taken and thrown away while the host side is in reset, so that
-  // punt copies keep completing and their slots still free.
+  // punt copies keep completing and their slots still free. A held response
+  // is then thrown away at once, ahead of the engine, because one that waited
+  // for a packet boundary could outlast the discarding and be sent.
   assign drop             = discarding_q || host_rst_seen || !read_ready_seen;
   assign open             = space_q || drop;
-  assign in_ready         = engine_turn_q && open;
-  assign resp_pop         = response_turn_q && resp_valid && open;
+  assign in_ready         = engine_turn_q && open && !(drop && resp_valid);
+  assign resp_pop         = resp_valid && (drop || (response_turn_q && open));
   assign engine_take      = in_valid && in_ready;
   assign take             = engine_take || resp_pop;
-  assign take_eop         = resp_pop || in_eop;
   assign store            = take && !drop;
   assign in_packet_next   = engine_take ? !in_eop : in_packet_q;
   assign response_waiting = resp_valid && !resp_pop;
@@ -113,11 +113,11 @@ module mre_punt_fifo (
       discard      <= 1'b0;
     end else begin
       discarding_q <= host_rst_seen || !read_ready_seen || (discarding_q && in_packet_next);
-      discard      <= take && drop && !dropped_q;
+      discard      <= drop && (resp_pop || (engine_take && !dropped_q));
 
-      if (take && take_eop)
+      if (engine_take && in_eop)
         dropped_q <= 1'b0;
-      else if (take && drop)
+      else if (engine_take && drop)
         dropped_q <= 1'b1;
     end
   end

@@ -162,11 +162,14 @@ module mre_tap_lane (
     end
   end
 
+  // The beat count loads at every sampled sop and steps at every beat of an open head, forwarded or not, since it
+  // is read only while a head is forwarded. switched_up stays out of it, because the main reset lowers switched_up
+  // at any point of a cycle and does not clear these registers.
   always_ff @(posedge clk) begin
-    if (forward_sop) begin
+    if (decide && sample) begin
       beat_index_q <= 3'd1;
       head_length_q <= session_length;
-    end else if (forward_valid) begin
+    end else if (stage3_valid_q && forward_open_q) begin
       beat_index_q <= beat_index_q + 3'd1;
     end
   end

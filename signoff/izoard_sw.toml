@@ -78,8 +78,14 @@ reason = "The read side ready and idle levels are carried into clk by two-stage 
 [[crossing]]
 scheme = "reset"
 from = ["host_rst_n"]
-to = ["u_host_rst_sync.stage*_reg", "u_host_seen_sync.stage*_reg"]
-reason = "The host reset asserts at any time and is released through its own synchronizers into host_clk and into clk."
+to = ["u_host_rst_sync.stage*_reg"]
+reason = "The host reset asserts at any time and is released into host_clk through the reset synchronizer of the punt FIFO's read side."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_rst_n"]
+to = ["u_host_seen_sync.stage1_reg"]
+reason = "The punt FIFO's write side takes the host reset as a level through a plain two-stage synchronizer on clk with no reset, so both of its edges are synchronous there."
 
 [[crossing]]
 scheme = "reset"

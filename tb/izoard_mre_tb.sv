@@ -906,6 +906,7 @@ module izoard_mre_tb;
         doomed[head.lane]++;
       end else if (head.exempt || (head.punt_exempt && head.mask == 4'b1000)) begin
         uncertain[head.lane]++;
+        lost_punt += int'(head.mask[PUNT]);
         for (int d = 0; d < DESTINATIONS; d++)
           if (head.mask[d])
             high_copies[d]++;
@@ -1192,6 +1193,7 @@ module izoard_mre_tb;
       report_error("seed of lane 1 not read back after the host reset");
 
     reads_before_host_release();
+    reads_behind_punt_packets();
   endtask
 
   // READS JUST BEFORE A HOST RELEASE
@@ -1228,6 +1230,59 @@ module izoard_mre_tb;
                                read_at + 1));
     end
     checkpoint("reads before the host release");
+  endtask
+
+  // READS BEHIND PUNT PACKETS
+  // The same rule while punt copies are still being written, so that a held read meets the end of the discarding at
+  // a packet boundary. The host takes words at random. The discard counter is read after every trial and must have
+  // moved.
+  task automatic reads_behind_punt_packets();
+    int          tag;
+    longint      read_at;
+    longint      release_cycle;
+    logic [63:0] value;
+    logic [31:0] discards;
+    bit          lost;
+    Response     response;
+
+    void'(write_session(9, 1, 32'hFFFF_FFFF, 4'b1000, 3, 9));
+    void'(write_session(10, 1, 32'hFFFF_FFFF, 4'b1100, 8, 10));
+    ready_mode[PUNT] = READY_RANDOM;
+    ready_percent[PUNT] = 50;
+    cfg_read(16'h10C, value, lost);
+    discards = value[31:0];
+
+    for (int trial = 0; trial < 24; trial++) begin
+      // Punt copies in flight
+      for (int index = 0; index < 6; index++)
+        void'(put_head(1, lane_next[1] + random_range(0, 4), chance(50) ? 9 : 10, random_range(1, 8)));
+      settle(random_range(0, 30));
+      @(negedge host_clk);
+      #(0.02 + 0.05 * random_range(0, 11));
+      host_rst_n = 0;
+
+      // Read with its sop in cycle c, release in cycle c+2 to c+5
+      read_at = put_command(cycle + random_range(4, 30), 2, 16'h031, '0, tag);
+      release_cycle = read_at + random_range(2, 5);
+      wait (cycle == release_cycle);
+      #(0.02 + 0.04 * random_range(0, 22));
+      host_rst_n = 1;
+      response = response_by_tag[tag];
+
+      // Counted, and flushed by the counter read
+      settle(60);
+      cfg_read(16'h10C, value, lost);
+      if (lost)
+        report_error("read of the discard counter after the host reset lost");
+      else if (value[31:0] == discards)
+        report_error($sformatf("discard counter still %0d after the host reset", discards));
+      discards = value[31:0];
+      if (response.done && !response.lost)
+        report_error($sformatf("read with its sop in cycle %0d answered behind punt packets, released in cycle %0d",
+                               read_at, release_cycle));
+    end
+    ready_mode[PUNT] = READY_ON;
+    checkpoint("reads behind punt packets");
   endtask
 
   // SWITCHED RESET
