@@ -126,6 +126,7 @@ module mre_write_port #(
     logic         close_early;         // end, or a sop while a head is open
     logic         next_beat;           // beat of the open head
     logic         crossing;
+    logic         write_now;           // the stripe closed in this cycle is next to drain
     logic         target;
     logic         write_beat;
     logic         capture;
@@ -179,8 +180,11 @@ module mre_write_port #(
     assign grant       = wr_gnt[lane];
 
     // Stripe registers
-    // A full stripe stays open until the next beat arrives, so every closing
-    // knows whether it holds the last stripe of its head.
+    // A full stripe stays open until its head's next beat or end shows
+    // whether it holds the head's last beat. A stripe closed by that beat or
+    // by an end asks for its write in the same cycle, ahead of its request
+    // register, so that a lane alone never has two stripes waiting and its
+    // next sop finds room.
     for (genvar stripe = 0; stripe < 2; stripe++) begin : gen_stripe
       logic       held_q;
       logic       pend_q;
@@ -212,7 +216,7 @@ module mre_write_port #(
           end
           if (written)
             held_q <= 1'b1;
-          if (closed_early || closed_crossing || closed_beat)
+          if (((closed_early || closed_crossing) && !drained) || closed_beat)
             pend_q <= 1'b1;
         end
       end
@@ -225,22 +229,13 @@ module mre_write_port #(
             be_q  <= 4'b1 << beat_index[1:0];
             row_q <= {beat_slot, beat_index[2]};
           end
-        end
-
-        if (closed_early) begin
-          last_q  <= 1'b1;
-          count_q <= head_beats_q - 3'd1;
-          desc_q  <= head_desc_q;
-        end
-
-        if (closed_crossing)
-          last_q <= 1'b0;
-
-        if (closed_beat) begin
-          last_q  <= 1'b1;
+          last_q  <= beat_end;
           count_q <= beat_index;
           desc_q  <= sop_beat[lane] ? next_desc_q : head_desc_q;
         end
+
+        if (closed_early)
+          last_q <= 1'b1;
       end
 
       assign held[stripe]         = held_q;
@@ -332,11 +327,12 @@ module mre_write_port #(
     end
 
     // Write request and queue entry of the oldest held stripe
+    assign write_now              = (close_early || crossing) && drain_q == fill_q;
     assign drain_desc             = stripe_desc[drain_q];
-    assign wr_req[lane]           = pend[drain_q];
+    assign wr_req[lane]           = pend[drain_q] || write_now;
     assign wr_row[lane]           = stripe_row[drain_q];
     assign wr_be[lane]            = stripe_be[drain_q];
-    assign grant_last[lane]       = grant && last[drain_q];
+    assign grant_last[lane]       = grant && (last[drain_q] || (write_now && close_early));
     assign lane_drain[lane]       = drain_q;
     assign lane_entry_mask[lane]  = desc_mask[drain_desc];
     assign lane_entry[lane]       = {desc_meta[drain_desc],

@@ -1613,6 +1613,11 @@ module izoard_mre_tb;
     int     status_tag;
     longint status_at;
     longint burst_stamp[$];
+    longint burst_start;
+    longint lead_stamp[$];
+    int     lead_beats[5] = '{5, 5, 4, 4, 2};
+    bit     lead_eop[5] = '{1, 0, 0, 0, 0};
+    int     lead_gap[5] = '{0, 0, 0, 1, 0};
     Response response;
 
     // SLOT REUSE
@@ -1686,6 +1691,53 @@ module izoard_mre_tb;
       if (delta(16'h100 + 4 * lane) + delta(16'h101 + 4 * lane) + delta(16'h102 + 4 * lane) != 0)
         report_error($sformatf("lane %0d dropped heads of a burst with slots and credits free", lane));
     end
+
+    // ONE-BEAT HEADS RIGHT BEHIND A LONGER HEAD
+    // A lane alone sends a head of 5 beats, or of 2 to 5 beats without an eop so that the next sop ends it, then
+    // one-beat heads in the next two cycles, once after an idle cycle. One stripe write per cycle is enough for
+    // that, so no head may drop for room.
+    for (int lane = 0; lane < LANES; lane++) begin
+      settle(20);
+      start = cycle + 10;
+      lead_stamp.delete();
+      burst_stamp.delete();
+      foreach (lead_beats[v]) begin
+        lead_stamp.push_back(put_head(lane, start, 27, lead_beats[v], 0, lead_eop[v]));
+        start += lead_beats[v] + lead_gap[v];
+        burst_stamp.push_back(put_head(lane, start, 28, 1));
+        burst_stamp.push_back(put_head(lane, start + 1, 28, 1));
+        start += 16;
+      end
+      checkpoint($sformatf("one-beat heads behind longer heads on lane %0d", lane));
+      foreach (lead_stamp[v])
+        if (!head_of(lead_stamp[v]).delivered[0])
+          report_error($sformatf("%0d-beat head %0d on lane %0d not delivered", lead_beats[v], v, lane));
+      foreach (burst_stamp[k])
+        if (!head_of(burst_stamp[k]).delivered[1])
+          report_error($sformatf("one-beat head %0d behind the %0d-beat head %0d (eop %0b) on lane %0d not delivered",
+                                 k % 2, lead_beats[k / 2], k / 2, lead_eop[k / 2], lane));
+      if (delta(16'h102 + 4 * lane) != 0)
+        report_error($sformatf("lane %0d dropped %0d heads for stripe room with the buffer idle", lane,
+                               delta(16'h102 + 4 * lane)));
+    end
+
+    // The same heads on lane 0, closer together, meet one-beat heads on lane 1 in every cycle. A stripe closed
+    // by a sop or an end then often waits for its write, and lane 0 drops heads for room at uneven spacings.
+    settle(20);
+    start = cycle + 10;
+    burst_start = start;
+    foreach (lead_beats[v]) begin
+      void'(put_head(0, start, 27, lead_beats[v], 0, lead_eop[v]));
+      start += lead_beats[v] + lead_gap[v];
+      void'(put_head(0, start, 28, 1));
+      void'(put_head(0, start + 1, 28, 1));
+      start += 2;
+    end
+    for (longint at = burst_start; at < start; at++)
+      void'(put_head(1, at, 29, 1));
+    checkpoint("one-beat heads behind longer heads against lane 1");
+    if (delta(16'h102) == 0)
+      report_error("lane 0 never dropped for stripe room against one-beat heads on lane 1");
 
     // STALLED CHANNELS UNDER ONE-BEAT HEADS
     // Reads wait behind a stripe write in every cycle, and a copy whose header has left holds its slot until
