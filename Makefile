@@ -30,7 +30,7 @@ SDC_$(TOP) ?= $(FLOW)/$(TOP)/place.sdc
 ABSTRACT_SDC := $(FLOW)/$(PARTITION)/abstract.sdc
 
 .PHONY: all synth place stitch cts groute route eco final partition-views views abstract bumps grid-estimate ci-flow check-floorplan check-floorplan-case ci clean-flow FORCE
-.PHONY: signoff-bench signoff-coverage signoff-early model model-test
+.PHONY: signoff-bench signoff-coverage signoff-early model model-test machine
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -337,6 +337,11 @@ eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(ECO_LAST_$(level)).odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/reports/layout.png \
   $(BUILD)/$(level)/reports/routing.png) \
   $(PARTITION_VIEW_DIR)/$(PARTITION).lef $(PARTITION_TIMING_VIEWS)
+
+# The run records name the machine and the tools' versions.
+machine:
+	@mkdir -p $(BUILD)
+	scripts/machine.sh | tee $(BUILD)/machine.txt
 
 ci-flow: $(BUILD)/$(PARTITION)/global.odb
 	$(call RUN_STAGE,$(PARTITION),ci_checks,$(FLOW)/common/ci_checks.tcl)
@@ -684,6 +689,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
 signoff:
 	+@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	scripts/machine.sh | tee $(BUILD)/machine.txt
 	$(MAKE) --no-print-directory -k final || echo layout >> $(SIGNOFF_FAILED)
 	$(SIGNOFF_WHOLE) signoff/$(PARTITION).toml --out $(BUILD)/signoff/$(PARTITION) || echo $(PARTITION) >> $(SIGNOFF_FAILED)
 	$(SIGNOFF_WHOLE) signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || echo $(TOP) >> $(SIGNOFF_FAILED)
