@@ -32,6 +32,112 @@ route_or_stop groute_congestion.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 report_layout groute_initial $repair_corners $started {overflow 0}
 
+# STEP FIGURES
+# Each step prints its worst setup at the slow corner, its worst hold at the
+# fast corner, the slew misses and the cell count, so that two runs of the
+# stage can be compared step by step.
+proc step_figures {step} {
+  set figures [list [slack_ps max [lindex $::repair_corners 0]] [slack_ps min [lindex $::repair_corners end]] \
+    [sta::max_slew_violation_count] [llength [[ord::get_db_block] getInsts]]]
+  puts [format "groute step: %-26s setup %s ps, hold %s ps, slew misses %d, %d cells" $step {*}$figures]
+  return $figures
+}
+
+# LEGALIZATION
+# Every legalization is followed by a count of the cells that it moved and
+# by the setup slack at their pins, which the next step reads.
+proc cell_locations {} {
+  set locations {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set locations $inst [$inst getLocation]
+    }
+  }
+  return $locations
+}
+
+proc legalize {step report} {
+  set before [cell_locations]
+  global_route -start_incremental
+  detailed_placement
+  route_or_stop $report -end_incremental
+  estimate_parasitics -global_routing
+
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved {}
+  dict for {inst location} $before {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $units}]
+    if {$distance >= $::groute_move_report} {
+      lappend moved [list $inst $distance]
+    }
+  }
+  set moved [lsort -real -decreasing -index 1 $moved]
+  set pins {}
+  foreach entry $moved {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend pins [get_pins [[lindex $entry 0] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set worst [worst_slack $pins]
+  set farthest 0.0
+  if {[llength $moved]} {
+    set farthest [lindex $moved 0 1]
+  }
+  puts [format "groute step: %-26s %d cells moved %.0f um or more, farthest %.1f um, worst setup at their pins %s ps" \
+    "$step, legalized" [llength $moved] $::groute_move_report $farthest \
+    [expr {$worst > 1e8 ? "none" : [format %.1f [sta::time_sta_ui $worst]]}]]
+  foreach entry [lrange $moved 0 4] {
+    lassign $entry inst distance
+    puts [format "  moved %.1f um: %s (%s)" $distance [$inst getName] [[$inst getMaster] getName]]
+  }
+  return [step_figures "$step, legalized"]
+}
+
+# HOLD BUFFERS
+# Hold repair puts a buffer at the driver of the net that it splits. A
+# buffer whose only load is a register input is moved next to that pin
+# before legalization, so that the delay is added where the register needs
+# it and the crowded pin edges keep their room for repair.
+proc move_hold_buffers {existing} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($::hold_buffer_reach * $units)}]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $existing $inst] || ![string match hold* [$inst getName]]} {
+      continue
+    }
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      continue
+    }
+    lassign [pin_center [lindex $loads 0]] x y
+    lassign [$inst getLocation] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) > $reach} {
+      $inst setLocation $x $y
+      incr count
+    }
+  }
+  puts "groute: $count hold buffers moved next to their register pins"
+}
+
 # REPAIR
 # Repair on global-route parasitics, then reroute what the legalizer moved.
 # A level may keep a margin under the slew and load limits here
@@ -42,11 +148,10 @@ if {[info exists groute_design_margins]} {
   lassign $groute_design_margins slew_margin cap_margin
   set design_margins [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+step_figures "first global route"
 repair_design {*}$design_margins
-global_route -start_incremental
-detailed_placement
-route_or_stop groute_congestion_design.rpt -end_incremental
-estimate_parasitics -global_routing
+step_figures "slew repair"
+legalize "slew repair" groute_congestion_design.rpt
 
 # A level may ask for more setup margin here than before: the extraction of
 # the routed database reads its worst paths slower than the global route.
@@ -55,29 +160,41 @@ if {[info exists groute_setup_margin]} {
   set route_setup_margin $groute_setup_margin
 }
 repair_timing -setup -setup_margin $route_setup_margin
+step_figures "setup repair"
+
 # A level may ask for more hold margin here as well (groute_hold_margin):
 # the extraction reads short paths faster than the global route.
 set tree_hold_margin $hold_margin
 if {[info exists groute_hold_margin]} {
   set hold_margin $groute_hold_margin
 }
+set existing [cell_locations]
 hold_repair
 set hold_margin $tree_hold_margin
-global_route -start_incremental
-detailed_placement
-route_or_stop groute_congestion_timing.rpt -end_incremental
-estimate_parasitics -global_routing
+move_hold_buffers $existing
+step_figures "hold repair"
+legalize "hold repair" groute_congestion_timing.rpt
 
 # The incremental routes above send some long nets round the crowded write
 # port, where the first repair never saw them (92 slew misses up to 633 ps on
-# the partition's third routing pass), so slew and setup are repaired once
-# more on the final global route.
-repair_design {*}$design_margins
-repair_timing -setup -setup_margin $route_setup_margin
-global_route -start_incremental
-detailed_placement
-route_or_stop groute_congestion_final.rpt -end_incremental
-estimate_parasitics -global_routing
+# the partition's third routing pass), so slew and setup are repaired again
+# on the final global route. A legalization can still move a repaired
+# cell away from its net, and on one build machine the last one left an
+# input buffer driving 60 fF at 388 ps of slew (-184.6 ps, where the repair
+# had reached +18 ps), so the round repeats until the legalization loses no
+# more than groute_legal_loss of setup and leaves no slew miss.
+for {set round 1} {$round <= $groute_final_rounds} {incr round} {
+  repair_design {*}$design_margins
+  repair_timing -setup -setup_margin $route_setup_margin
+  lassign [step_figures "final repair $round"] repaired
+  lassign [legalize "final repair $round" groute_congestion_final.rpt] legal hold slew_misses
+  if {$slew_misses == 0 && ($repaired eq "none" || $legal eq "none" || $legal >= $repaired - $groute_legal_loss)} {
+    break
+  }
+  if {$round == $groute_final_rounds} {
+    puts "groute: legalization after the last repair round still loses setup or leaves slew misses"
+  }
+}
 
 # ANTENNAS
 # Antennas are checked after detailed routing.

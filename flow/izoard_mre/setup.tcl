@@ -125,6 +125,14 @@ set tap_balance_rounds 30
 # register paths, with scan idle, miss setup by less than the limit.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_wns_limit -25                ;# ps
+# Hold buffers farther than this from their only register load are moved
+# next to it, and cells that a legalization moves this far are reported.
+set hold_buffer_reach 10               ;# um
+set groute_move_report 5               ;# um
+# The last repair and legalization repeat, up to this many rounds, until
+# the legalization loses no more setup than this and leaves no slew miss.
+set groute_final_rounds 3
+set groute_legal_loss 5                ;# ps
 set antenna_rounds 3
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

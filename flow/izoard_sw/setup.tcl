@@ -124,6 +124,14 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # path, a write-data pin of a buffer macro, misses by 58.8 ps. The remaining
 # misses are taken by the ECO stage on the routed database.
 set route_wns_limit -60                ;# ps
+# Hold buffers farther than this from their only register load are moved
+# next to it, and cells that a legalization moves this far are reported.
+set hold_buffer_reach 10               ;# um
+set groute_move_report 5               ;# um
+# The last repair and legalization repeat, up to this many rounds, until
+# the legalization loses no more setup than this and leaves no slew miss.
+set groute_final_rounds 3
+set groute_legal_loss 5                ;# ps
 # In the third pass the extraction read the worst paths 50 to 90 ps slower
 # than the global route (out_data[220] of mirror port 0 went from +0.3 to
 # -53.2 ps), so repair at global route aims 40 ps above the limit and the
