@@ -437,7 +437,9 @@ normally (it meets disabled sessions).
 
 Switched reset (``pwr_sw_rst_n``). The switched domain is held in reset
 while ``pwr_sw_rst_n`` is low, while ``rst_n`` is low, or while isolation
-is enabled, and leaves reset 8 cycles after the last of these ends. All
+is enabled, and leaves reset 8 cycles after the last of these ends. It
+enters reset at the rising edge of ``clk`` that ends the cycle after
+``pwr_sw_rst_n`` is first low, and at once when ``rst_n`` falls. All
 heads, copies, responses and counters in it are lost. The always-on side
 forwards nothing while the switched domain is in reset or not ready. A
 head whose beats meet the reset is cut there: the rest of it is not
