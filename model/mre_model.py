@@ -482,6 +482,10 @@ class Partition:
     # PUNT STREAM
 
     def _punt_write(self, host_in_reset):
+        if self.punt_discarding and self.responses:
+            self.responses.popleft()
+            self.punt_discards = self._count(self.punt_discards)
+            return
         if self.punt_words_left == 0:
             if self.punt_discarding and not host_in_reset:
                 self.punt_discarding = False

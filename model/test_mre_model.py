@@ -593,6 +593,24 @@ def test_switched_reset_loses_heads_and_reads_and_counts_them():
     assert sop < bench.now
 
 
+def test_response_discarded_while_the_packet_in_flight_is():
+    bench = Bench()
+    bench.session(1, mask=PUNT, length=8)
+    bench.settle()
+    bench.head(1, 1, 8)
+    while bench.engine.partition.punt_words_left != 7:
+        bench.step()
+    bench.host_rst = True
+    bench.command(OP_READ, ADDRESS_STATUS, tag=0x33)
+    bench.run(4)
+    bench.host_rst = False
+    after = len(bench.punt)
+    bench.drain()
+    assert len(bench.punt) == after
+    word = read_response(bench, ADDRESS_PUNT_DISCARDS)
+    assert parse_header(word.data)["data"] == 2
+
+
 def test_host_reset_in_mid_packet_leaves_only_whole_packets():
     bench = Bench()
     bench.session(1, mask=PUNT, length=8)
