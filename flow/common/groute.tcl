@@ -78,7 +78,7 @@ proc legalize {step report} {
   foreach entry $moved {
     foreach iterm [[lindex $entry 0] getITerms] {
       if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-        lappend pins [get_pins [[lindex $entry 0] getName]/[[$iterm getMTerm] getName]]
+        lappend pins {*}[get_pins -quiet [[lindex $entry 0] getName]/[[$iterm getMTerm] getName]]
       }
     }
   }
@@ -89,7 +89,7 @@ proc legalize {step report} {
   }
   puts [format "groute step: %-26s %d cells moved %.0f um or more, farthest %.1f um, worst setup at their pins %s ps" \
     "$step, legalized" [llength $moved] $::groute_move_report $farthest \
-    [expr {$worst > 1e8 ? "none" : [format %.1f [sta::time_sta_ui $worst]]}]]
+    [expr {$worst > 1e8 ? "none" : [format %.1f $worst]}]]
   foreach entry [lrange $moved 0 4] {
     lassign $entry inst distance
     puts [format "  moved %.1f um: %s (%s)" $distance [$inst getName] [[$inst getMaster] getName]]
@@ -125,7 +125,7 @@ proc move_hold_buffers {existing} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] getMaster] isSequential]} {
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
       continue
     }
     lassign [pin_center [lindex $loads 0]] x y
@@ -187,7 +187,7 @@ for {set round 1} {$round <= $groute_final_rounds} {incr round} {
   repair_design {*}$design_margins
   repair_timing -setup -setup_margin $route_setup_margin
   lassign [step_figures "final repair $round"] repaired
-  lassign [legalize "final repair $round" groute_congestion_final.rpt] legal hold slew_misses
+  lassign [legalize "final repair $round" groute_congestion_final.rpt] legal legal_hold slew_misses
   if {$slew_misses == 0 && ($repaired eq "none" || $legal eq "none" || $legal >= $repaired - $groute_legal_loss)} {
     break
   }
