@@ -405,6 +405,10 @@ this order, with the first that fails giving the drop reason:
    words, and for punt every copy whose header is among the 67 words that
    fill the 64-word FIFO and three output registers.
 3. the lane's stripe registers have room for the head's first stripe.
+   Each lane has two stripe registers. A stripe requests its write once
+   it is complete, which is known when it is full and its head's next
+   beat or end has arrived, or when its head has ended. Its register takes
+   a new head's first beat from the cycle after the write is granted.
 
 A dropped head is counted once, by lane and reason, and nothing of it is
 sent. When both lanes send one-beat heads in every cycle, they need two
@@ -456,17 +460,20 @@ after ``sw_rst_n`` rises may be discarded, and are then counted at 0x10C.
 Host reset (``host_rst_n``). The host side of the punt FIFO and the punt
 port are reset, and the punt clamps close at once. They leave reset, and
 the punt clamps open, at the second rising edge of ``host_clk`` after
-``host_rst_n`` rises, and
-the main side learns this through a two-stage synchronizer on ``clk``. A
-configuration read whose sop is in cycle c is discarded if ``host_rst_n``
-is still low at the rising edge of ``clk`` that ends cycle c+1. The main side sees the
-host reset through a synchronizer. From then, the punt engine discards:
-the rest of the packet it is writing and every later packet, counting
-each packet from which it discarded words. Responses held or arriving
-while it discards are discarded and counted the same way. It stops discarding at the
-first packet boundary after both sides of the FIFO have left reset, so the
-host always receives whole packets that begin with a header. Words
-already in the FIFO or the punt port are lost and not counted. Copies to
+``host_rst_n`` rises. The main side sees both edges of the host reset
+through a two-stage synchronizer on ``clk``. A configuration read whose
+sop is in cycle c is discarded if ``host_rst_n`` is still low at the
+rising edge of ``clk`` that ends cycle c+1. Once the main side sees the
+host reset, the punt engine discards the rest of the packet it is
+writing and every later packet, counting each packet from which it
+discarded words. Responses held or arriving while it discards are
+discarded and counted the same way. It stops discarding at the first
+packet boundary after both sides of the FIFO have left reset, so the
+host always receives whole packets that begin with a header. With
+``host_clk`` at 800 MHz, both sides have left reset at most 8 cycles of
+``clk`` after ``host_rst_n`` rises, so discarding ends then or at the end
+of the packet then being written. Words already in the FIFO or the punt
+port are lost and not counted. Copies to
 punt keep completing, so slots still free. Mirror channels are
 unaffected.
 

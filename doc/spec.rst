@@ -282,8 +282,9 @@ Write port (``mre_write_port``)
 
 Stripe arbiter (``mre_stripe_arbiter``)
    The arbiter gives one buffer access per cycle to one of six requesters.
-   Stripe writes go first, lanes alternating when both wait, then the copy
-   engines in round-robin order. It is work-conserving, so no cycle is
+   Stripe writes go first (when both lanes wait, the lane that did not
+   make the last stripe write goes first), then the copy engines in
+   round-robin order. It is work-conserving, so no cycle is
    idle while a request waits. A request is granted in the cycle it is
    raised (t), the buffer's inputs are registered at the end of t, the
    macros are accessed at the end of t+1, their read data are registered
