@@ -444,9 +444,12 @@ heads, copies, responses and counters in it are lost. The always-on side
 forwards nothing while the switched domain is in reset or not ready. A
 head whose beats meet the reset is cut there: the rest of it is not
 forwarded, and it is counted as dropped (unavailable). The first head to
-be forwarded afterwards is one whose sop comes after the domain is ready,
-which is at most 16 cycles after the last reset condition ends. A sop
-before that may be counted as unavailable.
+be forwarded afterwards is one whose sop comes after the domain is ready.
+Let cycle t be the first in which none of the three conditions holds,
+which after a main reset is the first cycle after it ends. A head whose
+sop is in cycle t+9 or later finds the domain ready, whichever condition
+ended last, and a sampled head whose sop comes between the reset and
+cycle t+8 is counted as unavailable.
 Decisions are unaffected. The channels' ``valid`` outputs are low from
 the first edge of their clock after the switched domain enters reset.
 With ``host_clk`` slower than 800 MHz, punt packets and responses that

@@ -1027,6 +1027,44 @@ module izoard_mre_tb;
     report_error($sformatf("head with stamp %0d never reached destination %0d", stamp, dest));
   endtask
 
+  // FIRST SOP AFTER A RESET
+  // Cycle free is the first with no reset condition left. On each lane below lanes, a one-beat head with its sop in
+  // cycle free+8 must be counted as unavailable and one in cycle free+9 must be delivered. The unavailable counts run
+  // from the last checkpoint or main reset, so no other head of those lanes may meet the reset.
+  task automatic first_admitted(string label, longint free, int lanes, int code, int dest);
+    longint early[LANES];
+    longint late[LANES];
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      early[lane] = put_head(lane, free + 8, code, 1);
+      late[lane] = put_head(lane, free + 9, code, 1);
+    end
+    for (int lane = 0; lane < lanes; lane++)
+      wait_delivered(late[lane], dest);
+    checkpoint(label);
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      Head first = head_of(early[lane]);
+      Head second = head_of(late[lane]);
+      if (first == null || second == null || first.sop_cycle != free + 8 || second.sop_cycle != free + 9) begin
+        report_error($sformatf("%s: lane %0d heads not placed in cycles %0d and %0d", label, lane, free + 8,
+                               free + 9));
+        continue;
+      end
+      if (!first.sampled || !second.sampled)
+        report_error($sformatf("%s: lane %0d heads not sampled", label, lane));
+      if (first.delivered_count() != 0)
+        report_error($sformatf("%s: lane %0d head with its sop in cycle %0d (free+8) was admitted", label, lane,
+                               free + 8));
+      if (!second.delivered[dest])
+        report_error($sformatf("%s: lane %0d head with its sop in cycle %0d (free+9) was not delivered", label, lane,
+                               free + 9));
+      if (delta(16'h032 + 4 * lane) != 1)
+        report_error($sformatf("%s: lane %0d counted %0d heads as unavailable, expected 1", label, lane,
+                               delta(16'h032 + 4 * lane)));
+    end
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     localparam int WARM_HEADS = 84;
@@ -1129,6 +1167,7 @@ module izoard_mre_tb;
       void'(write_session(4, 1, 32'hFFFF_FFFF, 4'b0010, 8, 4, first + 1));
       void'(put_head(1, first + 3, 4, 4));
       void'(put_head(1, 0, 6, 2));
+      first_admitted($sformatf("first sop after main reset %0d", round), first, 1, 4, 1);
       settle(30);
       if (head_of(stamp) == null || !head_of(stamp).decided || head_of(stamp).sampled)
         report_error("head in the first cycle after main reset was not decided as unsampled");
@@ -1352,6 +1391,14 @@ module izoard_mre_tb;
     if (arrival[0].size() != 2 || arrival[0][0] != head_of(first_stamp).id)
       report_error("lane 1 took the first stripe write after the switched reset ahead of lane 0");
     checkpoint("first writes after the switched reset");
+
+    // FIRST SOP ADMITTED AFTER RELEASE
+    @(negedge clk);
+    pwr_sw_rst_n = 0;
+    settle(12);
+    @(negedge clk);
+    pwr_sw_rst_n = 1;
+    first_admitted("first sop after the switched reset", cycle, 2, 13, 0);
   endtask
 
   // POWER SEQUENCE
@@ -1480,6 +1527,14 @@ module izoard_mre_tb;
     isolation_across_head(1);
     isolation_across_head(6);
     checkpoint("isolation across a streaming head");
+
+    // FIRST SOP ADMITTED AFTER ISOLATION
+    @(negedge clk);
+    pwr_iso_en = 1;
+    settle(6);
+    @(negedge clk);
+    pwr_iso_en = 0;
+    first_admitted("first sop after isolation", cycle, 2, 17, 0);
   endtask
 
   // IDLE BIT ACROSS ONE HEAD
