@@ -409,8 +409,9 @@ Power-up is the reverse. The regulator turns VDD_SW on, and the rail must
 be within its operating range before the sequencer raises
 ``pwr_sw_rst_n`` and then lowers ``pwr_iso_en``. The switched domain
 leaves reset 8 ``clk`` cycles after the last of ``rst_n``,
-``pwr_sw_rst_n`` and ``pwr_iso_en`` releases it, and the first head is
-forwarded at most 16 cycles after that release.
+``pwr_sw_rst_n`` and ``pwr_iso_en`` releases it, and a head whose sop
+comes 9 or more cycles after that release is forwarded (interface
+specification, "Resets, isolation and power sequence").
 
 While the switched domain is off or isolated, decisions on the tap lanes
 continue, and every output of the switched domain is held low. A mirror or
