@@ -32,6 +32,28 @@ in `signoff/`, and the run records in `runs/`.
 
 ## Status
 
+Main has moved on from every layout recorded below. Four RTL faults were
+mended (a full stripe's write requested late, reads answered after a host
+reset while punt packets were in flight, the switched reset one cycle
+behind the isolation clamps, and the host reset used as data on `clk`
+straight from a reset synchronizer), each with a testbench case that fails
+before the mend, and the sign-off crossing entry of `host_rst_n` now
+names the plain synchronizer. The figures below therefore describe
+earlier RTL, and no layout of the current RTL is signed off until the
+twelfth pass is recorded in runs/.
+
+A clean `make signoff` of 6457d72 on a second build machine (15-CPU AMD
+EPYC, OpenROAD 26Q2, Yosys 0.69, signoff 1.6d) stopped at the
+partition's global route, so neither level reached GDS there. Its first
+global route read -105.1 ps of setup before repair (-99.5 ps on the
+machines that made the records, from the same tree-stage figures), its
+setup repair reached +18 ps, and the stage ended at -184.6 ps setup and
+-66.3 ps hold after its last legalization (an input buffer of
+`wr0_data[237]` driving 60 fF at 388 ps of slew). The global-route stage
+now checks every legalization and repeats its last repair until the
+legalization loses no setup (runs/signoff-12.rst). No clean `make
+signoff` has passed since.
+
 Release 1.0 is the layout of commit e1b6dd1, built and checked by one
 `make signoff` from a clean checkout in an empty build folder
 (runs/release-1.0.rst, 5 hours). It is not signed off. The partition is
