@@ -1,0 +1,108 @@
+Twelfth pass
+============
+
+This pass lays out the RTL with four mends (a full stripe's write
+requested late, reads answered after a host reset with punt packets in
+flight, the switched reset one cycle behind the isolation clamps, and the
+host reset used as data on ``clk`` straight from a reset synchronizer),
+with the global-route stage changed after a clean rebuild on a second
+machine stopped there. Both levels were built from synthesis in an empty
+build folder.
+
+Machine and tools
+-----------------
+
+``make machine`` (scripts/machine.sh) on the build machine of this pass:
+
+.. code-block:: text
+
+   cpu: AMD EPYC, family 25, model 1, 15 CPUs
+   memory: 47 GiB
+   os: Debian GNU/Linux 13 (trixie)
+   openroad: 26Q2
+   yosys: Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
+   signoff: signoff 1.6d
+   verilator: Verilator 5.046 2026-02-28 rev conda-forge build 0
+   klayout: KLayout 0.30.8
+   python: Python 3.11.7
+
+The second machine, on which ``make signoff`` of 6457d72 stopped, was
+also a 15-CPU AMD EPYC with OpenROAD 26Q2, Yosys 0.69 and signoff 1.6d.
+Its CPU family and model were not recorded.
+
+Global route: the cliff after the last legalization
+---------------------------------------------------
+
+On the second machine the partition's tree stage gave the same figures as
+every earlier rebuild (setup +1.0 ps, hold +10.9 / +0.3 ps, 15,404 um2),
+but its first global route read -105.1 ps before repair where this
+machine and the earlier ones read -99.5 ps. Its setup repair reached
++18 ps (1,241 endpoints), hold repair added 535 buffers, and after the
+last repair, incremental route and legalization the stage ended at
+-184.6 ps setup and -66.3 ps hold, below its limit of -60 ps. The worst
+path had the input buffer of ``wr0_data[237]`` (``input533``) driving
+60 fF at 388 ps of slew through 278 ps of wire to ``hold18822`` beside the
+register. No repair followed that legalization.
+
+What depends on the machine. The stage was repeated here on the tree
+database of 6457d72 (md5 eaa534082c7c) and gave -99.5 ps before
+repair, -5.8 ps setup and -7.2 ps hold at its end, as the earlier records.
+The first global route alone was run again with ``-threads`` 14 and 8,
+with ``OMP_NUM_THREADS=4``, with the process bound to 4 CPUs, with an
+empty environment and HOME, with a 3,000-character variable added to the
+environment, and from a checkout path 30 characters longer. Every one
+wrote the same route guides (md5 2641d4eb8eec) and -99.5 ps. The stages
+pin their thread count (``-threads`` from the Makefile), so neither the
+CPU count nor the environment moves the route on this machine. The flow
+had repeated exactly across machines before (the partition's
+``final.odb`` of pass 11 equalled release 1.0's, built on another
+machine), and the second machine's tree figures equal this one's, so it
+parts from the others inside the first global route. This machine cannot
+show its failure. The likeliest
+cause is floating-point results that differ between CPU models in the
+router; that was not shown.
+
+In this machine's run of the same stage, the path of the second machine's
+worst endpoint has the same cells (``hold23636``, ``hold18821``,
+``hold23637``, ``input533``, ``hold18822``), with ``input533`` driving
+5.5 fF and +192.6 ps of slack, and the write port's 512 lane input
+registers lie a median 8.4 um from their pins (90% within 36 um, the
+farthest 64 um).
+
+Fix (flow/common/groute.tcl, commits b1a30f8 and 50cceda):
+
+- every step prints its setup at SS, hold at FF, slew misses and cell
+  count, so that two machines' runs can be compared step by step;
+- every legalization reports the cells it moved 5 um or more, the
+  farthest, and the worst setup at their pins;
+- hold buffers whose only load is a register input are moved next to
+  that pin before legalization (52 in the run below);
+- the last repair and legalization repeat, up to three rounds, until the
+  legalization loses no more than 5 ps of setup and leaves no slew miss.
+
+Before and after on this machine, from the same tree database of 6457d72
+(md5 eaa534082c7c), at 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before (6457d72)
+     - after (50cceda)
+   * - first global route
+     - -99.5 ps, hold -13.3 ps
+     - the same
+   * - setup repair
+     - +19.1 ps
+     - +19.1 ps
+   * - hold repair, legalized
+     - not printed
+     - -0.3 ps, hold -2.1 ps, 129 slew misses, 152 cells moved 5 um or
+       more (farthest 6.5 um)
+   * - last repair, legalized
+     - not printed
+     - round 1: +18.3 ps, hold +0.6 ps, 24 slew misses; round 2: +18.3
+       ps, no slew miss, nothing moved
+   * - end of stage
+     - setup -5.8 ps, hold -7.2 ps at FF, 15,512 um2, 18.5 minutes
+     - setup +18.3 ps, hold +0.6 ps at FF, 15,509 um2, 22.2 minutes
