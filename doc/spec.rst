@@ -1183,17 +1183,17 @@ sign-off figure.
    * - testbench, twelve runs (``workload``, ``main_reset``,
        ``host_reset``, ``switch_reset``, ``power``, ``queue``, ``slots``,
        ``lfsr``, ``protocol``, ``config``, ``stress`` with seeds 1 and 2)
-     - all pass, in about 3.5 s together
-     - sign-off bench, 9e9393e
+     - all pass at both levels, 43 to 49 s for the check with its build
+     - sign-off bench, 1a65ec1
    * - ``buffer_beats_per_kcycle``, and heads dropped in the workload
      - 4000 and 0
-     - ``+test=workload``, 9e9393e
+     - ``+test=workload``, 1a65ec1
    * - mutants caught at the top
-     - 28 of 30, and 17 of 20 in control
-     - sign-off bench, 9e9393e
+     - 27 of 30, and 19 of 20 in control
+     - sign-off mutants, 1a65ec1
    * - mutants caught in the partition
      - 26 of 30, and 18 of 20 in control
-     - sign-off mutants (runs/signoff-3.rst)
+     - sign-off mutants, 1a65ec1
    * - worst setup slack at SS after placement
      - partition +8.2 ps on ``clk`` and positive on ``host_clk``, top
        met
