@@ -106,3 +106,103 @@ Before and after on this machine, from the same tree database of 6457d72
    * - end of stage
      - setup -5.8 ps, hold -7.2 ps at FF, 15,512 um2, 18.5 minutes
      - setup +18.3 ps, hold +0.6 ps at FF, 15,509 um2, 22.2 minutes
+
+RTL mends
+---------
+
+Each mend has a testbench case that fails on the RTL before it and passes
+after it, at both levels (the commits give the failing output):
+
+- Write port (7179c11 and merges, ``mre_write_port``): a stripe closed by
+  its head's next beat or end asks for its write in that cycle. Case in
+  ``test_slots``: heads of 2, 4 and 5 beats with and without eop, each
+  followed by one-beat heads on the same lane; 10 heads dropped for
+  stripe room with the buffer idle before, none after.
+- Punt FIFO (13c267b): a response held or arriving while the engine
+  discards is dropped and counted at once. Case
+  ``reads_behind_punt_packets`` in ``test_host_reset``: 10 of 24 reads
+  answered before, none after.
+- Host reset into ``clk`` (13c267b): ``u_host_seen_sync`` is a plain
+  two-stage synchronizer. The sign-off crossing check, with the split
+  entries now in signoff/izoard_sw.toml, fails on the netlist before the
+  mend (``host_rst_n`` into ``u_host_seen_sync.stage2_reg`` unlisted) and
+  passes after it. The tap lane's beat index and head length no longer
+  load through ``switched_up``.
+- Isolation (7179c11): ``pwr_iso_en`` joins the hold of ``sw_rst_n``, so
+  the domain enters reset at the edge that closes the mirror clamps. Case
+  ``isolation_across_head`` in ``test_power``: a one-cycle pulse lost a
+  word into the closed clamp before (receiver accepted 8 of 9 words).
+
+The bench also checks the first sop admitted after each kind of reset,
+exact to the cycle (t+9), which catches a partition mutant that releases
+the reset one cycle early. On the RTL of 1a65ec1, ``signoff run --only
+lock,design,bench,coverage,mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage, lines / branches
+     - mutants, all / control
+   * - izoard_sw
+     - 16 of 16 items
+     - 99.66% / 99.62%
+     - 26 of 30 / 18 of 20
+   * - izoard_mre
+     - 16 of 16 items
+     - 99.75% / 99.69%
+     - 27 of 30 / 19 of 20
+
+Partition layout
+----------------
+
+At 14 threads, SS setup and FF hold in ps, from each stage's
+``reports/STAGE_figures.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold FF
+     - area, um2
+     - minutes
+   * - tree
+     - +7.5
+     - -5.5 (SS +7.6)
+     - 15,537
+     - 13.7
+   * - first global route
+     - -117.4
+     - -24.5
+     - 15,537
+     - 8.6
+   * - global route, end
+     - -40.9
+     - -10.2
+     - 15,874
+     - 67.3
+   * - detailed route, extracted
+     - -41.3
+     - -18.8
+     - 15,874
+     - 39.5, 0 markers
+
+The mended write port adds a same-cycle path from a lane's input
+registers through the stripe's write request to the push register
+(``gen_lane[0].in_sop_q`` to ``push_entry[26]``, -41.3 ps after the
+route) and to the bank clock gates' enables (-117.4 ps at the first
+global route). The global-route stage's three closing rounds each left 8
+to 12 slew misses after legalization, so the stage printed that it had
+not converged and went on, since its worst path was inside the limit of
+-60 ps. Hold repair at global route found 1,432 endpoints (330 on the
+earlier RTL), most of them scan shift paths in the write port's bank data
+registers, which took most of the stage's 67 minutes.
+
+The stage judges the mirror ready inputs against the clock arrival of the
+reference register that the constraints choose when they are read. In
+the global-route stage that register's arrival grew from 446.5 to 502.5 ps
+as the stage went on, so the stage read ``mir1_ready`` into the mirror
+port's clock gates at -40.9 ps. Read again on the stage's database with
+placement parasitics, the same path has +15.3 ps.
