@@ -113,7 +113,7 @@ RTL mends
 Each mend has a testbench case that fails on the RTL before it and passes
 after it, at both levels (the commits give the failing output):
 
-- Write port (7179c11 and merges, ``mre_write_port``): a stripe closed by
+- Write port (ea6c958, ``mre_write_port``): a stripe closed by
   its head's next beat or end asks for its write in that cycle. Case in
   ``test_slots``: heads of 2, 4 and 5 beats with and without eop, each
   followed by one-beat heads on the same lane; 10 heads dropped for
