@@ -75,8 +75,10 @@ set_input_delay {*}$clk_edge -max $scan_en_outside [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 
 # ASYNCHRONOUS RESET
-# host_rst_n asserts at any time and is released through synchronizers, so it gets no input delay.
-# Its paths are bounded to one clk period instead, and removal is not checked.
+# host_rst_n asserts at any time and is released through synchronizers. The write side also takes it as
+# data through a plain synchronizer on clk, whose first stage would be left unconstrained without an input
+# delay, so it gets one of 0 on clk. Its paths are bounded to one clk period, and removal is not checked.
+set_input_delay 0 -clock clk [get_ports host_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports host_rst_n]
 set_false_path -hold -from [get_ports host_rst_n]
 
