@@ -67,8 +67,11 @@ set_input_delay {*}$clk_edge -max $scan_en_outside [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 
 # ASYNCHRONOUS RESETS
-# rst_n and host_rst_n assert at any time and are released through synchronizers, so they get no input delay.
-# Their paths are bounded to one clk period instead, and removal is not checked.
+# rst_n and host_rst_n assert at any time and are released through synchronizers, so rst_n gets no input
+# delay. host_rst_n also reaches the partition's plain synchronizer on clk as data, whose first stage would be
+# left unconstrained, so it gets an input delay of 0 on clk. Their paths are bounded to one clk period, and
+# removal is not checked.
+set_input_delay 0 -clock clk [get_ports host_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {rst_n host_rst_n}]
 
