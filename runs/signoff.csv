@@ -16,16 +16,16 @@ izoard_mre,timed_endpoints,24272
 izoard_mre,wire_length_um,127303
 izoard_sw,bench_buffer_beats_per_kcycle,4000
 izoard_sw,bench_workload_drops,0
-izoard_sw,cell_area_um2,15665.1
+izoard_sw,cell_area_um2,16019.5
 izoard_sw,core_area_um2,44665
 izoard_sw,die_area_um2,47520
-izoard_sw,excepted_endpoints,92
+izoard_sw,excepted_endpoints,88
 izoard_sw,exceptions,9
-izoard_sw,hold_slack_ns,0.006737
+izoard_sw,hold_slack_ns,-0.030541
 izoard_sw,max_delays_ns,10.829
 izoard_sw,period_ns,0.943
-izoard_sw,power_mw,80.4226
-izoard_sw,setup_slack_ns,0.018819
-izoard_sw,synth_cells,66366
-izoard_sw,timed_endpoints,104934
-izoard_sw,wire_length_um,1.1152e+06
+izoard_sw,power_mw,82.301
+izoard_sw,setup_slack_ns,0.007557
+izoard_sw,synth_cells,66300
+izoard_sw,timed_endpoints,104954
+izoard_sw,wire_length_um,1.15217e+06

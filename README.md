@@ -32,27 +32,44 @@ in `signoff/`, and the run records in `runs/`.
 
 ## Status
 
-Main has moved on from every layout recorded below. Four RTL faults were
-mended (a full stripe's write requested late, reads answered after a host
-reset while punt packets were in flight, the switched reset one cycle
-behind the isolation clamps, and the host reset used as data on `clk`
-straight from a reset synchronizer), each with a testbench case that fails
-before the mend, and the sign-off crossing entry of `host_rst_n` now
-names the plain synchronizer. The figures below therefore describe
-earlier RTL, and no layout of the current RTL is signed off until the
-twelfth pass is recorded in runs/.
+The twelfth pass (runs/signoff-12.rst) lays out the RTL with four mends:
+a full stripe's write requested late, reads answered after a host reset
+while punt packets were in flight, the switched reset one cycle behind the
+isolation clamps, and the host reset used as data on `clk` straight from
+a reset synchronizer. Each has a testbench case that fails before the mend.
+The bench, coverage and mutant checks pass at both levels on this RTL
+(mutants: partition 26 of 30, top 27 of 30). The partition was built from
+synthesis with the changed global-route stage and signed off:
+`SIGNOFF FAIL izoard_sw` (25 passed; failed: slack, clocks). Setup passes
+(+7.6 ps at SS) and IR passes (0.29% against 0.3%), but hold misses at
+the configuration inputs (`cfg_data[3]` into `u_regs.req_data_q[3]`,
+-30.5 ps at FF, 207 endpoints), removal misses at `sw_rst_n` into the
+reset synchronizer (-26.4 ps at FF), and the port skew of mirror port 0's
+skid register is 78.1 ps against 47.15 ps. These are open. The layouts of
+the earlier passes below are of the earlier RTL.
+
+Two constraint changes were made after the partition's first ECO and the
+top's placement had run: `host_rst_n` gets an input delay of 0 on `clk`
+at both levels (cecded9, 4c85298), so that the new synchronizer's first
+stage is not an unconstrained endpoint, which the CI flow check had
+failed. The stamps follow the constraints' content, so a `make` at the
+current commit builds the partition again from global placement and the
+top from its global placement. No layout of the current commit has been
+built from a clean checkout.
 
 A clean `make signoff` of 6457d72 on a second build machine (15-CPU AMD
 EPYC, OpenROAD 26Q2, Yosys 0.69, signoff 1.6d) stopped at the
 partition's global route, so neither level reached GDS there. Its first
-global route read -105.1 ps of setup before repair (-99.5 ps on the
-machines that made the records, from the same tree-stage figures), its
-setup repair reached +18 ps, and the stage ended at -184.6 ps setup and
--66.3 ps hold after its last legalization (an input buffer of
-`wr0_data[237]` driving 60 fF at 388 ps of slew). The global-route stage
-now checks every legalization and repeats its last repair until the
-legalization loses no setup (runs/signoff-12.rst). No clean `make
-signoff` has passed since.
+global route read -105.1 ps of setup before repair (-99.5 ps on this
+pass's machine, from the same tree-stage figures), its setup repair
+reached +18 ps, and the stage ended at -184.6 ps setup and -66.3 ps hold
+after its last legalization (an input buffer of `wr0_data[237]` driving
+60 fF at 388 ps of slew). This pass's machine cannot show that failure.
+The global-route stage now checks every legalization and repeats its last
+repair until the legalization loses no setup: on the same tree database of
+6457d72 it ends at +18.3 ps setup and +0.6 ps hold where it ended at
+-5.8 and -7.2 ps. No clean `make signoff` has passed since 6457d72's
+failure.
 
 Release 1.0 is the layout of commit e1b6dd1, built and checked by one
 `make signoff` from a clean checkout in an empty build folder
