@@ -206,3 +206,75 @@ the global-route stage that register's arrival grew from 446.5 to 502.5 ps
 as the stage went on, so the stage read ``mir1_ready`` into the mirror
 port's clock gates at -40.9 ps. Read again on the stage's database with
 placement parasitics, the same path has +15.3 ps.
+   * - ECO, extracted
+     - -24.8
+     - +0.6
+     - 16,020
+     - 68.8; 9 SLVT swaps, 49 late clock buffers to SLVT, 2,343 hold
+       delay cells, 2 leaves split, every net routed again, 0 markers
+   * - second ECO, extracted
+     - -13.6
+     - -7.2
+     - 16,020
+     - no cell left to swap on the worst path (``mir1_ready`` into the
+       mirror port's clock gates, already SLVT)
+   * - final
+     - -13.6
+     - -9.7
+     - 16,020
+     - 2.2
+
+The second ECO and the final stage read the constraints again, and with
+them choose a new reference register for the port budgets, so their
+figures at the ports differ from the first ECO's.
+
+Partition sign-off
+------------------
+
+``signoff run -j 6 --record signoff/izoard_sw.toml`` on the final database
+of the flow above (constraints of cecded9):
+
+.. code-block:: text
+
+   SIGNOFF FAIL izoard_sw (not signed off): 25 passed; failed: slack, clocks
+   fail hold/func/FF: -0.030541 ns (at least 0), cfg_data[3] to u_regs.req_data_q[3]_reg/D; 207 of 51401 endpoints miss
+   fail removal/func/FF: -0.026427 ns (at least 0), sw_rst_n to u_rst_sync.stage1_reg/RESETN; 2 of 2 endpoints miss
+   fail port_skew/func/SS/clk: 0.078069 ns (at most 0.04715), gen_mirror[0].u_mirror_port.skid_valid_q_reg/CLK at 0.498, mean 0.4199
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this pass
+     - pass 11 (earlier RTL)
+   * - setup, SS
+     - +7.6 ps
+     - +18.8 ps
+   * - hold, FF
+     - -30.5 ps (inputs ``cfg_data``), shift the same
+     - +6.7 ps
+   * - port skew, clk
+     - 78.1 ps (limit 47.15)
+     - 45.3 ps
+   * - clock slew
+     - 49.1 ps
+     - 50.6 ps
+   * - IR drop (limit 0.3%)
+     - 0.29% (2.05 mV)
+     - 0.27 / 0.29%
+   * - power
+     - 82.3 mW
+     - 80.4 mW
+   * - cell area
+     - 16,020 um2, 63.8%
+     - 15,665 um2
+
+Every other check passes: bench, coverage, mutants (26 of 30, 18 of 20),
+gatesim, equiv, rtl, crossings (7 of 7, with the split ``host_rst_n``
+entries), lvs, drc, routing, electrical, power, ir, sdc, constrained and
+exceptions. The hold and removal misses are boundary inputs judged from
+the reference register's clock arrival at the fast corner (277 ps, where
+``u_regs`` is clocked at 313 ps). The first ECO saw them met, since it
+judged the ports from the reference chosen when its constraints were
+read. The port skew miss is mirror port 0's skid register, 78 ps after
+the mean. Neither was worked on in this pass.
