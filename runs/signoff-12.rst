@@ -273,8 +273,8 @@ Every other check passes: bench, coverage, mutants (26 of 30, 18 of 20),
 gatesim, equiv, rtl, crossings (7 of 7, with the split ``host_rst_n``
 entries), lvs, drc, routing, electrical, power, ir, sdc, constrained and
 exceptions. The hold and removal misses are boundary inputs judged from
-the reference register's clock arrival at the fast corner (277 ps, where
-``u_regs`` is clocked at 313 ps). The first ECO saw them met, since it
+the reference register's clock arrival (in the second ECO's report at
+FF, 277 ps, where ``u_regs`` is clocked at 313 ps). The first ECO saw them met, since it
 judged the ports from the reference chosen when its constraints were
 read. The port skew miss is mirror port 0's skid register, 78 ps after
 the mean. Neither was worked on in this pass.
