@@ -1,19 +1,19 @@
 name,figure,value
 izoard_mre,bench_buffer_beats_per_kcycle,4000
 izoard_mre,bench_workload_drops,0
-izoard_mre,cell_area_um2,2157.45
+izoard_mre,cell_area_um2,2202.82
 izoard_mre,core_area_um2,58088.2
 izoard_mre,die_area_um2,59168
-izoard_mre,excepted_endpoints,40
+izoard_mre,excepted_endpoints,58
 izoard_mre,exceptions,10
-izoard_mre,hold_slack_ns,0.009021
+izoard_mre,hold_slack_ns,-0.005298
 izoard_mre,max_delays_ns,0.943
 izoard_mre,period_ns,0.943
-izoard_mre,power_mw,94.1457
-izoard_mre,setup_slack_ns,0.004391
-izoard_mre,synth_cells,11822
+izoard_mre,power_mw,96.1684
+izoard_mre,setup_slack_ns,-0.00051
+izoard_mre,synth_cells,11700
 izoard_mre,timed_endpoints,24272
-izoard_mre,wire_length_um,127303
+izoard_mre,wire_length_um,126859
 izoard_sw,bench_buffer_beats_per_kcycle,4000
 izoard_sw,bench_workload_drops,0
 izoard_sw,cell_area_um2,16019.5
