@@ -278,3 +278,102 @@ FF, 277 ps, where ``u_regs`` is clocked at 313 ps). The first ECO saw them met, 
 judged the ports from the reference chosen when its constraints were
 read. The port skew miss is mirror port 0's skid register, 78 ps after
 the mean. Neither was worked on in this pass.
+
+Top layout
+----------
+
+The top was laid out on the partition's final views (written from its
+final database), from its tree stage on; its synthesis and placement ran
+with the constraints before 4c85298, its tree and later stages with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold FF
+     - area, um2
+     - notes
+   * - tree
+     - -11.5
+     - -41.6
+     - 2,125
+     - 8.2 minutes
+   * - global route
+     - +0.7
+     - -36.9
+     - 2,181
+     - overflow 0
+   * - detailed route, extracted
+     - -1.6
+     - -27.2
+     - 2,181
+     - 0 markers
+   * - ECO, extracted
+     - -11.9
+     - -14.1
+     - 2,202
+     - 45 SLVT swaps, 336 hold delay cells
+   * - second ECO, extracted
+     - -0.3
+     - -14.1
+     - 2,203
+     - 18 SLVT swaps, 10 hold delay cells, 0 markers
+   * - final
+     - -33.9
+     - -14.1
+     - 2,203
+     - the setup figure is ``u_sw/scan_en``, which sign-off holds
+       constant; the worst register path is -0.3 ps
+
+Top sign-off
+------------
+
+``signoff run -j 8 --record signoff/izoard_mre.toml`` on the final
+database (constraints of 4c85298):
+
+.. code-block:: text
+
+   SIGNOFF FAIL izoard_mre (not signed off): 24 passed; failed: slack, electrical, levels, goals; open: ir
+   fail setup/func/SS: -0.00051 ns (at least 0), tap1_data[204] to u_lane1.stage1_data_q[204]_reg/D; 3 of 7372 endpoints miss
+   fail hold/func/FF: -0.005298 ns (at least 0), tap1_data[249] to u_lane1.stage1_data_q[249]_reg/D; 6 of 7370 endpoints miss
+   fail slew/func/SS: 1 pins over; worst _14724_/Y 0.3245 ns (at most 0.32)
+   fail izoard_sw: build/signoff/izoard_sw/report.json says FAIL
+   fail pending/*: nothing fails under the pending row izoard_mre:goals: remove the row
+   fail drop/VSS: 2.1053 % (at most 2.1), 14.7 mV at u_sw (91.091, 172.113) [open: tool: ...]
+
+The goals now pass with the lock's names ``die_width_um`` and
+``die_height_um`` (172.0 x 344.0 um, 59,168 um2), so the pending row of
+the goals is removed. IR drop: VDD 1.15% and VDD_SW 0.71% pass against
+2.1%; VSS reads 2.11% at ``u_sw``'s centre line, the tool row that stays
+pending. Clock slew 31.9 ps, port skew 20.7 ps and clock skew 44.0 ps
+pass. Power 96.2 mW. Every other check passes, crossings 9 of 9 among
+them.
+
+Project checks
+--------------
+
+Run with ``make -o build/izoard_sw/final.odb -o build/izoard_mre/final.odb
+TARGET``, since the constraint changes above make the stamps ask for new
+layouts of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (func, iso, shift)
+     - FAIL: setup -4.0 ps at SS (``tap1_data[204]`` into lane 1), hold
+       -3.5 ps at FF (``tap1_data[249]``), 0 unconstrained endpoints;
+       hold across the boundary from ``u_config`` into ``u_regs`` has
+       +26.6 ps, so the partition's input hold misses are misses against
+       its budget, not in the engine; mean clk arrival of the partition
+       4.0 ps after the top's at SS and 1.5 ps at FF (limit 10)
+   * - isolation
+     - PASS: every clamped output low at all 1,692 samples
+   * - four-state reset
+     - PASS: 17 control outputs known at all 8,193 samples
+   * - utilization
+     - PASS: partition 63.8%, engine 53.4%, SLVT 0.8% of the top's cells
+   * - IR spread (estimate)
+     - PASS: VDD 1.24%, VDD_SW 1.07%, VSS 1.07%
