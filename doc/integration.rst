@@ -602,6 +602,14 @@ and are listed apart.
 What is not signed off
 ----------------------
 
+The twelfth pass (runs/signoff-12.rst) lays out the mended RTL and has
+had no ``make handoff`` run, so none of its views is described here. It
+is not signed off at either level: the partition misses hold at its
+configuration inputs (-30.5 ps at FF), removal at ``sw_rst_n`` (-26.4 ps)
+and the port skew limit at mirror port 0 (78.1 ps against 47.15 ps), and
+the top misses setup by 0.5 ps and hold by 5.3 ps at ``tap1_data`` and
+the slew limit at one pin (324.5 ps against 320 ps).
+
 In pass 11 the partition is signed off (``SIGNOFF PASS izoard_sw``; its
 layout is the ninth pass's, rebuilt to the same file, which release 1.0
 also passed under the release bars) and the top is not. These are the

@@ -374,6 +374,7 @@ layouts of both levels:
    * - four-state reset
      - PASS: 17 control outputs known at all 8,193 samples
    * - utilization
-     - PASS: partition 63.8%, engine 53.4%, SLVT 0.8% of the top's cells
+     - PASS: partition 63.8%, engine 53.4%, SLVT 615 of 106,475 standard
+       cells (0.6%)
    * - IR spread (estimate)
      - PASS: VDD 1.24%, VDD_SW 1.07%, VSS 1.07%
