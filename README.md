@@ -12,17 +12,17 @@ the board can turn off behind clamps in the always-on top (`izoard_mre`).
 
 ![izoard_mre floorplan](doc/layout.png)
 
-The routed top with the routed partition merged in (eleventh pass, run
-signoff-11, layout of the flow of commit 3e4b953, which the picture's
-caption names; the partition's layout is the ninth pass's trial I, and
-release 1.0's top is the tenth pass's, in runs/signoff-10-routing.png), drawn by `scripts/layout_image.py` from the final GDS and
-DEF of both levels, as `make final` does in
-`build/izoard_mre/reports/layout.png`: the always-on west column with the
-two lanes and their session macros, the partition `izoard_sw` with its
-eight buffer banks, four punt FIFO macros and standard cells shaded by
-unit, the east clamp strip and the north and south bands, and the M8 rows
-and M9 straps faint. The routing of the same layout is in
-`runs/signoff-11-routing.png`.
+The routed top with the routed partition merged in (twelfth pass, run
+signoff-12, layout of the mended RTL with the flow of 4c85298; the
+caption names 7c06cde, a records commit on top of it; release 1.0's top
+is the tenth pass's, in runs/signoff-10-routing.png), drawn by
+`scripts/layout_image.py` from the final GDS and DEF of both levels, as
+`make final` does in `build/izoard_mre/reports/layout.png`: the
+always-on west column with the two lanes and their session macros, the
+partition `izoard_sw` with its eight buffer banks, four punt FIFO macros
+and standard cells shaded by unit, the east clamp strip and the north and
+south bands, and the M8 rows and M9 straps faint. The routing of the same
+layout is in `runs/signoff-12-routing.png`.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`, `power_intent.upf`), the RTL in
@@ -45,8 +45,19 @@ synthesis with the changed global-route stage and signed off:
 the configuration inputs (`cfg_data[3]` into `u_regs.req_data_q[3]`,
 -30.5 ps at FF, 207 endpoints), removal misses at `sw_rst_n` into the
 reset synchronizer (-26.4 ps at FF), and the port skew of mirror port 0's
-skid register is 78.1 ps against 47.15 ps. These are open. The layouts of
-the earlier passes below are of the earlier RTL.
+skid register is 78.1 ps against 47.15 ps. The top, laid out on the
+partition's final views, is `SIGNOFF FAIL izoard_mre` (24 passed; failed:
+slack, electrical, levels; open: ir). It misses setup by 0.5 ps at
+`tap1_data[204]` (3 endpoints), hold by 5.3 ps at `tap1_data[249]` (6
+endpoints) and the slew limit at one pin (324.5 ps against 320 ps), and
+its levels check fails on the partition's verdict. The lock's outline
+goals now pass, so their pending row is removed, and the ir row stays a
+tool row (VSS 2.11% against 2.1%). Flat timing misses by 4.0 ps in setup
+and 3.5 ps in hold at the same tap inputs, while hold across the
+boundary into the partition's configuration registers has +26.6 ps.
+Isolation, four-state reset, utilization and IR spread pass on the new
+netlists. These misses are open; none was worked on after sign-off. The
+layouts of the earlier passes below are of the earlier RTL.
 
 Two constraint changes were made after the partition's first ECO and the
 top's placement had run: `host_rst_n` gets an input delay of 0 on `clk`
@@ -174,27 +185,27 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +18.8 ps (signoff-9 I, 13a1fec, rebuilt to the same file in signoff-11), top +4.4 ps against the partition's derated views (+12.4 ps in the release, signoff-10, e1b6dd1), met in every mode and corner at both levels; flat timing +0.5 ps on the same path (make check-flat-timing, 3e4b953; +5.7 ps in the release) | signoff-11, 3e4b953 | met at both levels and flat |
-| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-11, 3e4b953 (partition signoff-9 I) | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off: partition +6.7 ps at FF (signoff-9 I, 13a1fec), top +9.0 ps (+7.4 ps in the release), met in every mode and corner at both levels; flat timing +6.7 ps (inside the partition) | signoff-11, 3e4b953 | met at both levels and flat |
-| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-11, 3e4b953 (partition signoff-9 I) | partition signed off (SIGNOFF PASS, also under the release bars); top open only on IR as a tool limit and the goals' names (signoff/pending) |
-| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; sign-off meets setup and hold on every port at both levels, and flat timing meets them too | signoff-11, 3e4b953 | met |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +7.6 ps; top -0.5 ps at `tap1_data[204]` (3 endpoints); flat timing -4.0 ps on the same input (make check-flat-timing) | signoff-12, layout of 4c85298 | partition met; top and flat missed by 0.5 and 4.0 ps, open |
+| host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-12, 4c85298 | met |
+| hold at SS and FF, 8 ps uncertainty | sign-off: partition -30.5 ps at FF at its `cfg_data` inputs (207 endpoints; removal -26.4 ps at `sw_rst_n`), top -5.3 ps at `tap1_data[249]` (6 endpoints); flat timing -3.5 ps at `tap1_data[249]`, and +26.6 ps across the boundary into `u_regs` | signoff-12, 4c85298 | open at both levels |
+| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-12, 4c85298 | not signed off: `SIGNOFF FAIL izoard_sw` (slack, clocks) and `SIGNOFF FAIL izoard_mre` (slack, electrical, levels; ir open as a tool row) |
+| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; the misses above are at the tap and configuration inputs, every other port meets its budget at both levels | signoff-12, 4c85298 | open at `tap1_data` and `cfg_data` |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
-| buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 9e9393e | closed |
-| no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 9e9393e | closed |
-| about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,188 synthesized (66,366 partition, 11,822 top) at depth 16 | signoff-9 I, 13a1fec (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
-| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline; the routed engine fills 52.7% of its core, the partition 63.0% of its own | make check-utilization, 3e4b953 | met (the locked goals width_um and height_um name no measured figure, signoff/pending) |
+| buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 1a65ec1 | closed |
+| no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 1a65ec1 | closed |
+| about 50,000 cells (estimate), copy queue depth 16 to 48 | 78,000 synthesized (66,300 partition, 11,700 top) at depth 16 | signoff-12, 4c85298 (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
+| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline, and the locked goals `die_width_um`, `die_height_um` and `die_area_um2` pass; the routed engine fills 53.4% of its core, the partition 63.8% of its own | signoff-12 and make check-utilization, 4c85298 | met |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
-| signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-9 I, 13a1fec | closed |
-| SLVT at most 32% of cells | 404 of 102,344 standard cells in the engine (0.4%), 312 of them in the partition | make check-utilization, 3e4b953 | met |
+| signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-12, 4c85298 | closed |
+| SLVT at most 32% of cells | 615 of 106,475 standard cells in the engine (0.6%), 489 of them in the partition | make check-utilization, 4c85298 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
-| static IR drop at most 3% at 1.25 times the workload (2.0% top, 0.4% partition at the workload) | partition VDD_SW 0.27%, VSS 0.29%; top VDD 1.09%, VDD_SW 0.69% (drawing the partition's 80.4 mW), VSS 2.06% at u_sw's centre line, where the check draws the partition's whole current (moving the M8 rows by up to 2 um with the same metal trades up to 1.4 points between VSS and VDD_SW in the grid estimate, runs/signoff-11.rst); with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.18%, VDD_SW 1.05%, VSS 1.05% (estimate) | signoff-11 and make check-ir-spread, 3e4b953 (partition signoff-9 I) | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
-| flat timing over both levels in every mode and corner | setup +0.5 ps at SS (tap1_data[135] into lane 1), hold +6.7 ps at FF in func, iso and shift; mean clk arrival of the partition 2.0 ps after the top's at SS, 1.0 ps at FF (limit 10) | make check-flat-timing, 3e4b953 | met |
+| static IR drop at most 3% at 1.25 times the workload (2.1% top, 0.3% partition at the workload) | partition 0.29% (2.05 mV); top VDD 1.15%, VDD_SW 0.71%, VSS 2.11% at u_sw's centre line, where the check draws the partition's whole current (runs/signoff-11.rst for the M8 phase study); with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.24%, VDD_SW 1.07%, VSS 1.07% (estimate) | signoff-12 and make check-ir-spread, 4c85298 | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
+| flat timing over both levels in every mode and corner | setup -4.0 ps at SS (`tap1_data[204]`), hold -3.5 ps at FF (`tap1_data[249]`), 0 unconstrained endpoints; mean clk arrival of the partition 4.0 ps after the top's at SS, 1.5 ps at FF (limit 10) | make check-flat-timing, 4c85298 | open |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
-| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated and 300 in all as predicted | make check-isolation, 3e4b953 | met |
+| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated as predicted | make check-isolation, 4c85298 | met |
 | scan chains within one domain, at most 1,500 flops | 17 of 1,405 to 1,410 and 1 of 538 in the partition, 4 of 809 at the top, each ending on a register that reset clears; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, 3e4b953 | met |
-| RTL coverage, 90% of lines and branches | top: lines 99.76%, branches 99.70%; partition: lines 99.67%, branches 99.63% | signoff-9 I, 13a1fec | met; in CI (make signoff-coverage) |
-| mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | signoff-9 I, 13a1fec | met |
+| RTL coverage, 90% of lines and branches | top: lines 99.75%, branches 99.69%; partition: lines 99.66%, branches 99.62% | signoff-12, 1a65ec1 RTL | met; in CI (make signoff-coverage) |
+| mutants (26 of 30, 14 of 20 in control) | top 27 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | signoff-12, 1a65ec1 RTL | met |
 
 ## Tools
 
