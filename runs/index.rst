@@ -990,3 +990,113 @@ this file.
      -
      - 0
      - 2,157; signoff-11.rst
+   * - groute study
+     - 6457d72
+     - izoard_sw
+     - global route (stage before its change)
+     - -5.8
+     - -9
+     - -7.2 (FF)
+     - 0
+     -
+     - 15,512; signoff-12.rst
+   * - groute study
+     - 50cceda
+     - izoard_sw
+     - global route (same tree database)
+     - +18.3
+     - 0
+     - +0.6 (FF)
+     - 0
+     -
+     - 15,509; signoff-12.rst
+   * - signoff-12
+     - b1a30f8 to cecded9
+     - izoard_sw
+     - tree
+     - +7.5
+     - 0
+     - -5.5 (FF)
+     -
+     -
+     - 15,537; signoff-12.rst
+   * - signoff-12
+     - b1a30f8 to cecded9
+     - izoard_sw
+     - global route
+     - -40.9
+     - -676
+     - -10.2 (FF)
+     - 0
+     -
+     - 15,874; signoff-12.rst
+   * - signoff-12
+     - b1a30f8 to cecded9
+     - izoard_sw
+     - detailed route
+     - -41.3
+     - -802
+     - -18.8 (FF)
+     -
+     - 0
+     - 15,874; signoff-12.rst
+   * - signoff-12
+     - b1a30f8 to cecded9
+     - izoard_sw
+     - ECO (9 SLVT, 2,343 delay cells)
+     - -24.8
+     - -194
+     - +0.6 (FF)
+     -
+     - 0
+     - 16,020; signoff-12.rst
+   * - signoff-12
+     - cecded9
+     - izoard_sw
+     - second ECO (no swap left)
+     - -13.6
+     - -58
+     - -7.2 (FF)
+     -
+     - 0
+     - 16,020; signoff-12.rst
+   * - signoff-12
+     - cecded9
+     - izoard_sw
+     - sign-off (SIGNOFF FAIL: slack, clocks)
+     - +7.6
+     - 0
+     - -30.5 (FF)
+     -
+     - 0
+     - 16,020; signoff-12.rst
+   * - signoff-12
+     - 4c85298
+     - izoard_mre
+     - detailed route
+     - -1.6
+     - -5
+     - -27.2 (FF)
+     -
+     - 0
+     - 2,181; signoff-12.rst
+   * - signoff-12
+     - 4c85298
+     - izoard_mre
+     - second ECO (18 SLVT, 10 delay cells)
+     - -0.3
+     -
+     - -14.1 (FF)
+     -
+     - 0
+     - 2,203; signoff-12.rst
+   * - signoff-12
+     - 4c85298
+     - izoard_mre
+     - sign-off (SIGNOFF FAIL: slack, electrical, levels; open: ir)
+     - -0.5
+     - -1
+     - -5.3 (FF)
+     -
+     - 0
+     - 2,203; signoff-12.rst
