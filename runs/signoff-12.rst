@@ -378,3 +378,10 @@ layouts of both levels:
        cells (0.6%)
    * - IR spread (estimate)
      - PASS: VDD 1.24%, VDD_SW 1.07%, VSS 1.07%
+   * - scan shift
+     - PASS: 18 chains in the partition (24,480 flops) and 22 over both
+       levels (27,716 flops), every bit out after exactly its chain's
+       length (4,259 shift cycles)
+
+Not run on this layout: ``make handoff`` and its read-back, ``make
+iso-power``, and a release run.
