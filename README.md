@@ -108,9 +108,11 @@ ir check's VSS and VDD_SW figures trading up to 1.4 points with the same
 metal, which keeps that row a limit of the check.
 
 The design is not signed off. RTL freeze is declared (doc/spec.rst, "RTL
-freeze"), with one change since, the unused `sw_idle` port removed for a
-review finding. RTL coverage runs in CI. Every miss is listed in
-`signoff/pending` with its figure.
+freeze"). Since then the unused `sw_idle` port was removed for a review
+finding, and the four faults above were mended, each for a failing test.
+RTL coverage runs in CI. The tool row of the top's IR is listed in
+`signoff/pending`; the twelfth pass's timing, slew and port skew misses
+are not, so both levels report `SIGNOFF FAIL`.
 
 The tenth pass (runs/signoff-10.rst) changed only the top's flow (commit
 e1b6dd1): the balance of the top's registers against the partition's mean
