@@ -248,3 +248,12 @@ stands in for sign-off's ir check at the top, which draws the hardened
 partition's whole current along its centre line: it spreads that current
 over the partition's via arrays (an estimate). `build/` holds every
 result and is never committed.
+
+`make machine` writes the build machine's CPU, CPU count and tool versions
+to `build/machine.txt`, and `make signoff` does so first. The study
+scripts in `scripts/` (`grid_option.tcl`, `groute_probe.tcl`,
+`route_probe.tcl`, `hold_probe.tcl`, `rc_calibration.tcl`) are run by
+hand, outside the build and CI, on the databases that the records name:
+the M8 phase study at 3e4b953 (runs/signoff-11.rst), the route and hold
+probes at the sixth and seventh passes (runs/signoff-6.rst,
+runs/signoff-7.rst), and the RC calibration at a4921d1.
