@@ -12,6 +12,21 @@ set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 load_layout $source $repair_corners
 set ::clock_tree_built 1
 
+# REFERENCE REGISTER
+# The constraints time each port from the register nearest the mean clock
+# arrival (at_mean_arrival), chosen when they are read, as sign-off chooses
+# it on its extraction. Read before the extraction, without wire parasitics,
+# they chose u_stripe_arbiter.rd_data[131] in the twelfth pass, whose clock
+# arrives 25 ps after the mean at FF on the extraction: the stage then read
+# the partition's input hold 25 ps better than sign-off (-7.2 ps against
+# -30.5 at cfg_data[3], and removal at sw_rst_n -3.0 against -26.4), and
+# left both. So the extraction is read first, and again after the
+# constraints, whose set_load is timed only once the extraction is read
+# again. Read so, the same database chose a register 0.1 ps from the mean
+# and gave -29.4 and -25.3 ps.
+foreach corner $repair_corners {
+  read_spef -corner $corner $level_dir/$source.spef
+}
 # The swaps are judged in the functional mode, as sign-off times it, with
 # scan_en held low; the flow's constraints leave scan_en free, so that hold
 # below is judged on the shift paths as well. Repair keeps them as they are.
@@ -222,8 +237,10 @@ if {[info exists eco_slew_swap] && $eco_slew_swap} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
+    # A driver's own pin over the limit (the top's twelfth pass left
+    # _14724_/Y at 324.5 ps against 320 so) stands for its net as a load does.
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    if {$pin eq "" || [get_property $pin direction] ni {input output}} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -326,6 +343,223 @@ foreach buffer $balance_buffers {
   dict unset before [$buffer getName]
 }
 
+# PORT REGISTER CLOCKS
+# Port budgets count from the registers' mean clock arrival, and sign-off
+# holds every register on a port path within 5% of the period of that mean
+# at each corner ('port skew'). In the twelfth pass mirror port 0's valid
+# registers hung on a leaf behind two wire repeaters of their branch and
+# were clocked 78.1 ps after the mean at SS, and scan-chain heads beside the
+# scan_in pins some 55 ps after it: the tree, balanced on placement
+# parasitics, clocked its ungated leaves along the south edge 60 ps after
+# the mean on the extraction, and every ungated leaf near them as late.
+# A level may set eco_port_clock_limit (ps): the port registers of one leaf
+# that are clocked later than that after the mean at some corner get a new
+# leaf buffer of the leaf's type beside them, fed from the net two or more
+# levels up the tree (up to eco_port_tap_levels), at the level whose
+# arrival plus the old leaf stage's delay comes nearest the mean. A
+# register moves only if its setup slack covers the earlier clock with
+# eco_hold_setup_guard to spare. The new buffer, the old leaf and the
+# tapped net's driver count as changed, so their nets are routed again.
+# The hold chains below are then chosen with the new clocks.
+proc port_registers {} {
+  set registers {}
+  set inputs [get_ports -filter "direction == input"]
+  set outputs [get_ports -filter "direction == output"]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max 1e9] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max 1e9] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+  return $registers
+}
+
+# The worst setup slack at a register's inputs, in ps.
+proc worst_input_setup {sta_inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $sta_inst -filter "direction == input"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6 && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [sta::time_sta_ui $worst]
+}
+
+# The timing pin of a database pin.
+proc timing_pin {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no timing pin for [$iterm getName]"
+  }
+  return $pin
+}
+
+# {corner ps} of a clock pin's arrival, midway between early and late.
+proc clock_pin_arrival {pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found $clock]} {
+    error "eco: no arrival of $clock at [get_full_name $pin]"
+  }
+  return [dict map {corner time} [dict get $found $clock] {sta::time_sta_ui $time}]
+}
+
+# A trial leaf buffer for the given registers, fed from the net, and the
+# worst distance of their clocks from the mean at any corner, in ps; the
+# trial is taken out again unless kept. New nets have no parasitics yet, so
+# the trial reads the wires of the tap and the new leaf as nothing.
+proc port_clock_trial {name means master net pins keep index} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${::stage}_port_clk_$index]
+  set output [odb::dbNet_create $block ${::stage}_port_clk_${index}_net]
+  $output setSigType CLOCK
+  set old {}
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend old [$iterm getNet]
+    lassign [pin_center $iterm] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  sta::worst_slack_cmd max
+  set worst 0
+  set shift 0
+  foreach pin $pins {
+    dict for {corner time} [clock_pin_arrival $pin $name] {
+      set worst [expr {max($worst, abs($time - [dict get $means $corner]))}]
+    }
+  }
+  if {!$keep} {
+    foreach pin $pins old_net $old {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $old_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  return $worst
+}
+
+proc tap_port_clocks {limit levels guard} {
+  set block [ord::get_db_block]
+  set changed {}
+  set registers [port_registers]
+  set count 0
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    lassign [::clock_arrival::measure $name] - pins means
+    if {![dict size $means]} {
+      continue
+    }
+    set means [dict map {corner time} $means {sta::time_sta_ui $time}]
+    # Late port registers, by leaf net, if their setup slack covers their
+    # lateness with the guard to spare.
+    set late {}
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {![dict exists $registers [$inst getName]]} {
+        continue
+      }
+      set gap -1e9
+      dict for {corner time} $corners {
+        set gap [expr {max($gap, [sta::time_sta_ui $time] - [dict get $means $corner])}]
+      }
+      if {$gap <= $limit} {
+        continue
+      }
+      # A register that a leaf split moves keeps to that.
+      if {[dict exists $::split_sinks [$iterm getName]]} {
+        continue
+      }
+      set slack [worst_input_setup [get_cells -of_objects $pin]]
+      if {$slack < $gap + $guard} {
+        puts [format "eco: port register %s at %+.1f ps from the %s mean keeps its leaf: %.1f ps of setup" \
+          [$inst getName] $gap $name $slack]
+        continue
+      }
+      dict lappend late [[$iterm getNet] getName] [list $pin $gap]
+    }
+    dict for {net_name entries} $late {
+      set leaf_net [$block findNet $net_name]
+      set leaf_driver [$leaf_net getFirstOutput]
+      if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+        puts "eco: $net_name has late port registers but no leaf buffer"
+        continue
+      }
+      set leaf [$leaf_driver getInst]
+      set pins [lmap entry $entries {lindex $entry 0}]
+      # Level 0 feeds the new leaf from the old leaf's input, level n from
+      # the input of the buffer n levels above the leaf.
+      set taps {}
+      set stage $leaf
+      for {set level 0} {$level <= $levels} {incr level} {
+        set net [[$stage findITerm A] getNet]
+        lappend taps [list $level $net $stage]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set stage [$driver getInst]
+      }
+      set best ""
+      set best_worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+      foreach tap $taps {
+        lassign $tap level net stage
+        set worst [port_clock_trial $name $means [$leaf getMaster] $net $pins 0 $count]
+        puts [format "eco: leaf %s, %d port registers, tap %d levels up: %.1f ps from the %s mean" \
+          [$leaf getName] [llength $pins] $level $worst $name]
+        if {$worst < $best_worst} {
+          set best $tap
+          set best_worst $worst
+        }
+      }
+      if {$best eq "" || $best_worst > $limit} {
+        puts [format "eco: leaf %s keeps its %d late port registers" [$leaf getName] [llength $pins]]
+        continue
+      }
+      lassign $best level net stage
+      port_clock_trial $name $means [$leaf getMaster] $net $pins 1 $count
+      puts [format "eco: leaf %s, %d port registers fed from %d levels up (%.1f ps from the mean)" \
+        [$leaf getName] [llength $pins] $level $best_worst]
+      lappend changed $leaf $stage
+      incr count
+    }
+  }
+  puts "eco: $count port register leaves fed from higher up the tree"
+  return [list $count $changed]
+}
+set port_clock_taps 0
+set split_sinks {}
+foreach entry $split_leaves {
+  foreach sink [lindex $entry 1] {
+    dict set split_sinks [$sink getName] 1
+  }
+}
+if {[info exists eco_port_clock_limit]} {
+  lassign [tap_port_clocks $eco_port_clock_limit $eco_port_tap_levels $eco_hold_setup_guard] port_clock_taps tapped
+  foreach inst $tapped {
+    dict unset before [$inst getName]
+  }
+}
+
 # HOLD BUFFERS
 # Hold is judged on the extraction at both corners, with scan_en free, so
 # that the shift paths count. Every input that keeps less hold slack than
@@ -382,8 +616,10 @@ if {$eco_slew_repeater ne ""} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
+    # A driver's own pin over the limit (the top's twelfth pass left
+    # _14724_/Y at 324.5 ps against 320 so) stands for its net as a load does.
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    if {$pin eq "" || [get_property $pin direction] ni {input output}} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -663,7 +899,7 @@ dict for {name entry} $slew_nets {
 }
 puts "eco: $repeaters slew repeaters, $slew_split of them for part of their loads, $slew_skipped nets left for their loads' hold"
 
-if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0 &&
+if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0 && $port_clock_taps == 0 &&
     [llength $slow_leaves] == 0 && [llength $split_leaves] == 0} {
   save_stage $stage
   extract_routed_parasitics $level_dir/$stage.spef $repair_corners
@@ -967,4 +1203,4 @@ report_layout $stage $repair_corners $started [list drc_markers $markers antenna
   swapped_to_slvt $swapped slew_swaps $slew_swapped hold_cells $hold_inserted slew_repeaters $repeaters route_retries $retries \
   clock_balance_buffers [llength $balance_buffers] \
   macro_clock_delays $delayed leaf_buffers_moved $relocated leaves_split $split \
-  late_clock_buffers [llength $late_clocks] hold_bare_chains $hold_bare changed_cells [llength $changed]]
+  late_clock_buffers [llength $late_clocks] port_clock_taps $port_clock_taps hold_bare_chains $hold_bare changed_cells [llength $changed]]

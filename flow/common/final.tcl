@@ -7,6 +7,12 @@ set started [clock seconds]
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "eco"}]
 load_layout $source $repair_corners
 set ::clock_tree_built 1
+# The extraction is read ahead of the constraints, so that their reference
+# register is the one nearest the mean clock arrival as routed (see the ECO
+# stage), and again below for their loads.
+foreach corner $repair_corners {
+  read_spef -corner $corner $level_dir/$source.spef
+}
 read_constraints
 
 # OUTPUTS

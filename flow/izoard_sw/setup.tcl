@@ -261,6 +261,13 @@ set eco_late_clock_levels 2
 # A hold miss whose chain with the margin costs more setup than the register
 # has gets a chain for the miss alone.
 set eco_hold_bare_fallback 1
+# Port registers clocked later than this after the registers' mean at some
+# corner get a leaf fed from higher up the tree, up to the number of levels
+# given (sign-off's port skew limit is 47.15 ps, 5% of the period; twelfth
+# pass: mirror port 0's valid registers at +78.1 ps at SS, scan-chain heads
+# at +55 ps at FF).
+set eco_port_clock_limit 38            ;# ps
+set eco_port_tap_levels 3
 
 # ECO SECOND PASS
 # In the sixth pass the second pass's route of its 360 delay cells and 13
@@ -278,6 +285,8 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2"} {
   unset -nocomplain eco_clock_slew_limit
   # Its clock swaps would move hold with no delay cells to follow.
   unset -nocomplain eco_late_clock_limit
+  # So would its port register moves, which need routing as well.
+  unset -nocomplain eco_port_clock_limit
   # The drivers of nets that the first pass's route left over the slew
   # limit go to SLVT (in a probe on the seventh pass's final database, 56
   # pins over 320 ps at SS fell to 45, the worst from 474.5 to 449.3 ps).
