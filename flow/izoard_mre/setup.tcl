@@ -165,6 +165,11 @@ set eco_hold_margin 9                  ;# ps
 set eco_hold_setup_guard 20            ;# ps
 set eco_hold_cells {HB1xp67_ASAP7_75t_L 9 20 HB2xp67_ASAP7_75t_L 14 31 HB3xp67_ASAP7_75t_L 20 44
   HB4xp67_ASAP7_75t_L 27 58}
+# A hold miss whose chain with the margin costs more setup than the register
+# has gets a chain for the miss alone. In the twelfth pass the first pass
+# left 59 inputs for their setup, and sign-off then missed hold by up to
+# 5.3 ps at six lane 1 input registers (tap1_data[249]).
+set eco_hold_bare_fallback 1
 set eco_route_retries 10
 set eco_neighbour_reach 0.3            ;# um
 set eco_slew_repeater BUFx4_ASAP7_75t_L
