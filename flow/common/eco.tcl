@@ -1101,8 +1101,21 @@ puts "eco: [llength $changed] new or resized cells, [llength $beside] cells besi
 # stage (GRT-0703). The top's bands hold more wire than their global-route
 # cells allow, so the route can end with overflow there (GRT-0116), which
 # the detailed router then clears around the wires that stay.
+# A level may cap the incremental route's congestion iterations and hand
+# what overflow is left to the detailed router (eco_groute_iterations): in
+# the thirteenth pass the partition's first pass, with 2,841 delay cells
+# (498 more than the twelfth pass's, most of them at the configuration
+# inputs and scan heads whose hold the corrected reference shows), spent
+# over an hour in the incremental route's maze routing without ending; with
+# ten iterations it ended in 39 s with congestion left.
 if {$keep_guides} {
-  global_route -end_incremental
+  puts "eco: incremental global route from [clock format [clock seconds] -format %T]"
+  if {[info exists eco_groute_iterations]} {
+    global_route -end_incremental -congestion_iterations $eco_groute_iterations -allow_congestion
+  } else {
+    global_route -end_incremental
+  }
+  puts "eco: incremental global route until [clock format [clock seconds] -format %T]"
   if {$keep_chain_guides} {
     restore_chain_guides $eco_chain_guide_window
   }

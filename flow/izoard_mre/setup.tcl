@@ -170,6 +170,10 @@ set eco_hold_cells {HB1xp67_ASAP7_75t_L 9 20 HB2xp67_ASAP7_75t_L 14 31 HB3xp67_A
 # left 59 inputs for their setup, and sign-off then missed hold by up to
 # 5.3 ps at six lane 1 input registers (tap1_data[249]).
 set eco_hold_bare_fallback 1
+# The incremental global route of the first pass ends after this many
+# congestion iterations and leaves what overflow remains to the detailed
+# router (see the ECO stage).
+set eco_groute_iterations 10
 set eco_route_retries 10
 set eco_neighbour_reach 0.3            ;# um
 set eco_slew_repeater BUFx4_ASAP7_75t_L

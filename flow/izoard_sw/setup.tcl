@@ -268,6 +268,10 @@ set eco_hold_bare_fallback 1
 # at +55 ps at FF).
 set eco_port_clock_limit 38            ;# ps
 set eco_port_tap_levels 3
+# The incremental global route of the first pass ends after this many
+# congestion iterations and leaves what overflow remains to the detailed
+# router (see the ECO stage).
+set eco_groute_iterations 10
 
 # ECO SECOND PASS
 # In the sixth pass the second pass's route of its 360 delay cells and 13
