@@ -266,7 +266,12 @@ set eco_hold_bare_fallback 1
 # given (sign-off's port skew limit is 47.15 ps, 5% of the period; twelfth
 # pass: mirror port 0's valid registers at +78.1 ps at SS, scan-chain heads
 # at +55 ps at FF).
-set eco_port_clock_limit 38            ;# ps
+# Off since the thirteenth pass: its trials read the new leaf's wires as
+# nothing, and a split leaf fed from a far branch net came out later than
+# the old leaf (u_slot_manager.free_map_q[37] at 357 ps at FF against a
+# mean of 275, and hold from scan_in[2] -20.4 ps); mirror port 0's valid
+# registers went from +78.1 to +59.7 ps at SS, still over 47.15.
+# set eco_port_clock_limit 38          ;# ps
 set eco_port_tap_levels 3
 # The incremental global route of the first pass ends after this many
 # congestion iterations and leaves what overflow remains to the detailed
