@@ -1100,3 +1100,123 @@ this file.
      -
      - 0
      - 2,203; signoff-12.rst
+   * - signoff-13
+     - 2aa6e8d
+     - izoard_sw
+     - tree
+     - +7.5
+     - 0
+     - -5.5 (FF)
+     -
+     -
+     - 15,537; signoff-13.rst
+   * - signoff-13
+     - 2aa6e8d
+     - izoard_sw
+     - global route
+     - -40.9
+     - -676
+     - -10.2 (FF)
+     - 0
+     -
+     - 15,874; signoff-13.rst
+   * - signoff-13
+     - 2aa6e8d
+     - izoard_sw
+     - detailed route
+     - -41.3
+     - -802
+     - -18.8 (FF)
+     -
+     - 0
+     - 15,874; signoff-13.rst
+   * - signoff-13
+     - f341dca
+     - izoard_sw
+     - ECO
+     - -263.2
+     - -430
+     - -20.9 (FF)
+     -
+     - 0
+     - 16,060; signoff-13.rst
+   * - signoff-13
+     - f341dca
+     - izoard_sw
+     - second ECO, final
+     - -171.7
+     - -235
+     - -21.2 (FF)
+     -
+     -
+     - 16,060; signoff-13.rst
+   * - signoff-13
+     - f341dca
+     - izoard_sw
+     - sign-off, run by hand (SIGNOFF FAIL: electrical, slack, clocks)
+     - -171.2
+     -
+     - -20.4 (FF)
+     -
+     -
+     - 16,060; signoff-13.rst
+   * - signoff-13
+     - f341dca
+     - izoard_mre
+     - tree
+     - -11.5
+     - -321
+     - -3.0 (FF)
+     -
+     -
+     - 2,123; signoff-13.rst
+   * - signoff-13
+     - f341dca
+     - izoard_mre
+     - global route
+     - +0.3
+     - 0
+     - +1.7 (FF)
+     - 0
+     -
+     - 2,151; signoff-13.rst
+   * - signoff-13
+     - f341dca
+     - izoard_mre
+     - detailed route
+     - -4.4
+     - -14
+     - -15.5 (FF)
+     -
+     - 0
+     - 2,151; signoff-13.rst
+   * - signoff-13
+     - f341dca
+     - izoard_mre
+     - ECO
+     - -3.8
+     - -19
+     - +4.5 (FF)
+     -
+     - 109
+     - 2,168; signoff-13.rst
+   * - signoff-13
+     - f341dca
+     - izoard_mre
+     - second ECO
+     - -0.4
+     - -1
+     - +4.1 (FF)
+     -
+     - 0
+     - 2,169; signoff-13.rst
+   * - groute order
+     - 6204931
+     - izoard_sw
+     - global route (same tree database), to hold repair
+     - +6.8
+     -
+     - +5.0 (FF)
+     -
+     -
+     - signoff-13.rst

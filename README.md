@@ -32,7 +32,44 @@ in `signoff/`, and the run records in `runs/`.
 
 ## Status
 
-The twelfth pass (runs/signoff-12.rst) lays out the RTL with four mends:
+The thirteenth pass (runs/signoff-13.rst) is a clean `make -j2 signoff`:
+a clone of main in an empty build folder with an empty HOME, on a 15-CPU
+AMD EPYC (family 25, model 1) with OpenROAD 26Q2, Yosys 0.69 and signoff
+1.6d. Its checkout was moved forward three times, each time before any
+stage that reads the changed files had started, and once the run was
+stopped in the partition's first ECO and started again from it, so its
+layout is the one that a clean `make signoff` of f341dca builds. Every
+partition stage up to the detailed route repeated the twelfth pass's
+figures to 0.1 ps. The ECO and final stages now read the constraints
+after the extraction, so that the ports' reference register is chosen on
+the routed clocks as sign-off chooses it: read before, the twelfth pass's
+ECO had chosen a register 25 ps after the mean at FF and judged the
+partition's input hold that much better than sign-off. With that the
+removal miss at `sw_rst_n` and the hold misses at `cfg_data` are gone, but
+the ECO added 498 more hold delay cells, 258 of them at the write port's
+input registers along the west edge, its incremental global route no
+longer ended (capped now at ten congestion iterations), and the detailed
+router drew four nets round the congestion. The partition's sign-off
+(run by hand on the same files while the top was laid out, as
+`build/signoff/izoard_sw_early`) fails: setup -171.2 ps at `wr0_meta[27]`
+(2 endpoints), slew and load at the chain cells that drive them, hold
+-20.4 ps at FF (37 endpoints, among them registers that a new port-skew
+step gave a leaf of their own, which came out later than before), and
+port skew 59.7 ps against 47.15 (78.1 before). The top's layout ended at
+-0.4 ps of setup and +4.1 ps of hold in the flow; its sign-off and the
+run's own sign-off of both levels, checks and hand-off were still running
+when this was written (runs/signoff-13.rst says what ended).
+
+After f341dca the global-route and route stages also read the constraints
+on parasitics, and the port-skew step is off (6204931); no layout of
+that commit exists. On the thirteenth pass's tree database the new
+global-route order reaches +6.8 ps at its setup repair (-43.9 before) and
+adds 679 hold cells (2,376 before), but the legalization after hold
+repair then read -572.9 ps with 367 slew misses
+(runs/signoff-13.rst has the stage's end). A `make` at the current commit
+builds the partition again from its global route.
+
+The twelfth pass (runs/signoff-12.rst), the layout before this one, lays out the RTL with four mends:
 a full stripe's write requested late, reads answered after a host reset
 while punt packets were in flight, the switched reset one cycle behind the
 isolation clamps, and the host reset used as data on `clk` straight from
@@ -56,17 +93,8 @@ tool row (VSS 2.11% against 2.1%). Flat timing misses by 4.0 ps in setup
 and 3.5 ps in hold at the same tap inputs, while hold across the
 boundary into the partition's configuration registers has +26.6 ps.
 Isolation, four-state reset, utilization and IR spread pass on the new
-netlists. These misses are open; none was worked on after sign-off. The
-layouts of the earlier passes below are of the earlier RTL.
-
-Two constraint changes were made after the partition's first ECO and the
-top's placement had run: `host_rst_n` gets an input delay of 0 on `clk`
-at both levels (cecded9, 4c85298), so that the new synchronizer's first
-stage is not an unconstrained endpoint, which the CI flow check had
-failed. The stamps follow the constraints' content, so a `make` at the
-current commit builds the partition again from global placement and the
-top from its global placement. No layout of the current commit has been
-built from a clean checkout.
+netlists. The thirteenth pass above worked on those misses. The layouts
+of the earlier passes below are of the earlier RTL.
 
 A clean `make signoff` of 6457d72 on a second build machine (15-CPU AMD
 EPYC, OpenROAD 26Q2, Yosys 0.69, signoff 1.6d) stopped at the
@@ -75,12 +103,14 @@ global route read -105.1 ps of setup before repair (-99.5 ps on this
 pass's machine, from the same tree-stage figures), its setup repair
 reached +18 ps, and the stage ended at -184.6 ps setup and -66.3 ps hold
 after its last legalization (an input buffer of `wr0_data[237]` driving
-60 fF at 388 ps of slew). This pass's machine cannot show that failure.
+60 fF at 388 ps of slew). The machine of the twelfth and thirteenth
+passes cannot show that failure.
 The global-route stage now checks every legalization and repeats its last
 repair until the legalization loses no setup: on the same tree database of
 6457d72 it ends at +18.3 ps setup and +0.6 ps hold where it ended at
--5.8 and -7.2 ps. No clean `make signoff` has passed since 6457d72's
-failure.
+-5.8 and -7.2 ps. The thirteenth pass's clean run went through the
+partition's global route with the twelfth pass's figures, but no clean
+`make signoff` has passed since 6457d72's failure.
 
 Release 1.0 is the layout of commit e1b6dd1, built and checked by one
 `make signoff` from a clean checkout in an empty build folder
@@ -187,11 +217,11 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup: partition +7.6 ps; top -0.5 ps at `tap1_data[204]` (3 endpoints); flat timing -4.0 ps on the same input (make check-flat-timing) | signoff-12, layout of 4c85298 | partition met; top and flat missed by 0.5 and 4.0 ps, open |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup, layout of f341dca: partition -171.2 ps at `wr0_meta[27]` (2 endpoints, chain cells routed round congestion); top: see runs/signoff-13.rst. Layout of 4c85298: partition +7.6 ps, top -0.5 ps at `tap1_data[204]`, flat timing -4.0 ps | signoff-13 (partition run by hand on the clean run's files), f341dca; signoff-12, 4c85298 | open |
 | host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-12, 4c85298 | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off: partition -30.5 ps at FF at its `cfg_data` inputs (207 endpoints; removal -26.4 ps at `sw_rst_n`), top -5.3 ps at `tap1_data[249]` (6 endpoints); flat timing -3.5 ps at `tap1_data[249]`, and +26.6 ps across the boundary into `u_regs` | signoff-12, 4c85298 | open at both levels |
-| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass at both | signoff-12, 4c85298 | not signed off: `SIGNOFF FAIL izoard_sw` (slack, clocks) and `SIGNOFF FAIL izoard_mre` (slack, electrical, levels; ir open as a tool row) |
-| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; the misses above are at the tap and configuration inputs, every other port meets its budget at both levels | signoff-12, 4c85298 | open at `tap1_data` and `cfg_data` |
+| hold at SS and FF, 8 ps uncertainty | sign-off, layout of f341dca: partition -20.4 ps at FF (37 endpoints, scan heads and counters near leaves that the port-skew step changed); removal at `sw_rst_n` and hold at `cfg_data` met. Layout of 4c85298: partition -30.5 ps at `cfg_data` (207 endpoints), removal -26.4 ps, top -5.3 ps at `tap1_data[249]`, flat timing -3.5 ps | signoff-13, f341dca; signoff-12, 4c85298 | open |
+| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass | signoff-13, f341dca (partition); signoff-12, 4c85298 | not signed off: `SIGNOFF FAIL izoard_sw` in the thirteenth pass (electrical, slack, clocks); the top's thirteenth-pass verdict is in runs/signoff-13.rst; twelfth pass `SIGNOFF FAIL izoard_mre` (slack, electrical, levels; ir open as a tool row) |
+| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; thirteenth pass: partition setup misses at two `wr0` inputs, port skew 59.7 ps against 47.15 (mirror port 0's valid registers, scan heads); twelfth pass: misses at `tap1_data` and `cfg_data` | signoff-13, f341dca; signoff-12, 4c85298 | open |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 1a65ec1 | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 1a65ec1 | closed |
