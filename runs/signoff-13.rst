@@ -348,6 +348,23 @@ incremental global route was capped at ten iterations with congestion
 allowed, as the partition's (f341dca). That was set at the top without a
 run that needed it. The second ECO's route cleared them.
 
+Top sign-off
+------------
+
+``signoff run -j 6 signoff/izoard_mre.toml --out
+build/signoff/izoard_mre_early``, started by hand in the run's checkout on
+the top's final files while the run signed off the partition. When this
+record was written it had passed slack (72 of 72 items, every mode and
+corner), electrical (19 of 19, the twelfth pass's slew pin among them),
+clocks (21 of 21), exceptions, constrained, sdc, corners, grid, power,
+crossings (9 of 9), equiv, gatesim, bench, coverage and mutants, and left
+ir open on its tool row (VSS 2.1136% at ``u_sw``'s centre line against
+2.1%); drc, lvs and the levels check had not ended. Its levels check reads
+the partition's report in ``build/signoff/izoard_sw``, which the run was
+writing at the same time, so only the run's own top sign-off gives the
+verdict. The twelfth pass's top misses (setup -0.5 ps and hold -5.3 ps
+at the lane 1 inputs, one pin at 324.5 ps of slew) do not appear.
+
 Global route with the constraints read on parasitics (not in a layout)
 ----------------------------------------------------------------------
 
