@@ -353,17 +353,28 @@ Top sign-off
 
 ``signoff run -j 6 signoff/izoard_mre.toml --out
 build/signoff/izoard_mre_early``, started by hand in the run's checkout on
-the top's final files while the run signed off the partition. When this
-record was written it had passed slack (72 of 72 items, every mode and
-corner), electrical (19 of 19, the twelfth pass's slew pin among them),
-clocks (21 of 21), exceptions, constrained, sdc, corners, grid, power,
-crossings (9 of 9), equiv, gatesim, bench, coverage and mutants, and left
-ir open on its tool row (VSS 2.1136% at ``u_sw``'s centre line against
-2.1%); drc, lvs and the levels check had not ended. Its levels check reads
-the partition's report in ``build/signoff/izoard_sw``, which the run was
-writing at the same time, so only the run's own top sign-off gives the
-verdict. The twelfth pass's top misses (setup -0.5 ps and hold -5.3 ps
-at the lane 1 inputs, one pin at 324.5 ps of slew) do not appear.
+the top's final files while the run signed off the partition:
+
+.. code-block:: text
+
+   SIGNOFF FAIL izoard_mre (not signed off): 27 passed; failed: levels; open: ir;
+     not applicable: lock, frozen, antenna, rebuilt, faults
+   fail drop/VSS: 2.1136 % (at most 2.1), 14.8 mV at u_sw (91.091, 172.113) [open: tool: ...]
+
+Levels fails on the partition's verdict alone. Everything else passes:
+setup +10.5 ps at SS and hold +5.0 ps at FF in every mode, port skew
+21.3 ps, clock slew 32.2 ps, every slew and load pin (the twelfth pass's
+pin at 324.5 ps is gone), drc, lvs, crossings 9 of 9, goals 8 of 8, power
+96.4 mW. IR: VSS 2.11% on its tool row. The twelfth pass's top misses
+(setup -0.5 ps and hold -5.3 ps at the lane 1 inputs) do not appear. Lock
+is not applicable because the clean folder had no lock beside it;
+``signoff lock`` in the project's own checkout gives ``LOCK PASS``.
+
+The run's own ``signoff run -j 8 --record signoff/izoard_sw.toml`` on the
+same files gave the hand-run partition verdict again: ``SIGNOFF FAIL
+izoard_sw (not signed off): 23 passed; failed: slack, clocks,
+electrical``. Its own top sign-off, the checks and the hand-off were
+running when this was written.
 
 Global route with the constraints read on parasitics (not in a layout)
 ----------------------------------------------------------------------

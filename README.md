@@ -57,11 +57,13 @@ router drew four nets round the congestion. The partition's sign-off
 step gave a leaf of their own, which came out later than before), and
 port skew 59.7 ps against 47.15 (78.1 before). The top's layout ended at
 -0.4 ps of setup and +4.1 ps of hold in the flow. Its sign-off, also run
-by hand on the run's files, passed slack in every mode and corner,
-electrical and clocks, with ir open on its tool row (VSS 2.11%); its
-drc, lvs and levels checks, the run's own sign-off of both levels, and
-its checks and hand-off were still running when this was written
-(runs/signoff-13.rst says what ended).
+by hand on the run's files, is `SIGNOFF FAIL izoard_mre` on the levels
+check alone (the partition's verdict), with ir open on its tool row (VSS
+2.11%): setup +10.5 ps, hold +5.0 ps, port skew 21.3 ps, and every slew
+pin, drc and lvs pass. The run's own partition sign-off gave the same
+verdict as the hand-run one; its top sign-off, checks and hand-off were
+still running when this was written (runs/signoff-13.rst says what
+ended).
 
 After f341dca the global-route and route stages also read the constraints
 on parasitics, and the port-skew step is off (6204931); no layout of
@@ -220,10 +222,10 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup, layout of f341dca: partition -171.2 ps at `wr0_meta[27]` (2 endpoints, chain cells routed round congestion); top: slack passes in every mode and corner (hand-run sign-off, drc, lvs and levels not ended). Layout of 4c85298: partition +7.6 ps, top -0.5 ps at `tap1_data[204]`, flat timing -4.0 ps | signoff-13 (partition run by hand on the clean run's files), f341dca; signoff-12, 4c85298 | open |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup, layout of f341dca: partition -171.2 ps at `wr0_meta[27]` (2 endpoints, chain cells routed round congestion); top +10.5 ps (hand-run sign-off on the same files). Layout of 4c85298: partition +7.6 ps, top -0.5 ps at `tap1_data[204]`, flat timing -4.0 ps | signoff-13 (partition run by hand on the clean run's files), f341dca; signoff-12, 4c85298 | open |
 | host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-12, 4c85298 | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off, layout of f341dca: partition -20.4 ps at FF (37 endpoints, scan heads and counters near leaves that the port-skew step changed); removal at `sw_rst_n` and hold at `cfg_data` met; top hold met in every mode and corner. Layout of 4c85298: partition -30.5 ps at `cfg_data` (207 endpoints), removal -26.4 ps, top -5.3 ps at `tap1_data[249]`, flat timing -3.5 ps | signoff-13, f341dca; signoff-12, 4c85298 | open |
-| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass | signoff-13, f341dca (partition); signoff-12, 4c85298 | not signed off: `SIGNOFF FAIL izoard_sw` in the thirteenth pass (electrical, slack, clocks); the top's thirteenth-pass verdict is in runs/signoff-13.rst; twelfth pass `SIGNOFF FAIL izoard_mre` (slack, electrical, levels; ir open as a tool row) |
+| hold at SS and FF, 8 ps uncertainty | sign-off, layout of f341dca: partition -20.4 ps at FF (37 endpoints, scan heads and counters near leaves that the port-skew step changed); removal at `sw_rst_n` and hold at `cfg_data` met; top +5.0 ps at FF. Layout of 4c85298: partition -30.5 ps at `cfg_data` (207 endpoints), removal -26.4 ps, top -5.3 ps at `tap1_data[249]`, flat timing -3.5 ps | signoff-13, f341dca; signoff-12, 4c85298 | open |
+| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass | signoff-13, f341dca (partition); signoff-12, 4c85298 | not signed off: `SIGNOFF FAIL izoard_sw` in the thirteenth pass (electrical, slack, clocks); `SIGNOFF FAIL izoard_mre` on levels alone, ir open as a tool row (hand-run); twelfth pass `SIGNOFF FAIL izoard_mre` (slack, electrical, levels; ir open as a tool row) |
 | tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; thirteenth pass: partition setup misses at two `wr0` inputs, port skew 59.7 ps against 47.15 (mirror port 0's valid registers, scan heads); twelfth pass: misses at `tap1_data` and `cfg_data` | signoff-13, f341dca; signoff-12, 4c85298 | open |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 1a65ec1 | closed |
