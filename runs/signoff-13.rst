@@ -406,6 +406,12 @@ build/izoard_sw/groute.odb``, 14 threads):
        (farthest 6.6 um)
 
 So read on parasitics, the stage needs far fewer hold buffers, but the
-legalization after its hold repair lost 579 ps of setup at once. The rest
-of the stage is in the next record; it was still running when this one
-was written.
+legalizations after its repairs lose hundreds of ps at once: the closing
+rounds reached -4.0 ps of setup at the moved cells' pins and +6.5 ps after
+repair 2, and the legalizations that followed read -439.4 ps (round 1)
+and -627.1 ps (round 2), with one cell moved 5 um or more. Round 3's
+repair reached -374.1 ps, and its legalization had not ended 25 minutes
+later, when the trial was stopped by hand to free the machine for the
+run's checks. The new order is therefore not ready for a layout: the
+cliff after the last legalization, which the second machine showed at
+6457d72, appears here too once the stage's hold repair changes.

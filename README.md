@@ -69,10 +69,12 @@ After f341dca the global-route and route stages also read the constraints
 on parasitics, and the port-skew step is off (6204931); no layout of
 that commit exists. On the thirteenth pass's tree database the new
 global-route order reaches +6.8 ps at its setup repair (-43.9 before) and
-adds 679 hold cells (2,376 before), but the legalization after hold
-repair then read -572.9 ps with 367 slew misses
-(runs/signoff-13.rst has the stage's end). A `make` at the current commit
-builds the partition again from its global route.
+adds 679 hold cells (2,376 before), but the legalizations after its
+repairs then read -572.9, -439.4 and -627.1 ps, and the trial was stopped
+without converging (runs/signoff-13.rst): the cliff that the second
+machine showed at 6457d72 appears on this machine too once the stage's
+hold repair changes. A `make` at the current commit builds the partition
+again from its global route.
 
 The twelfth pass (runs/signoff-12.rst), the layout before this one, lays out the RTL with four mends:
 a full stripe's write requested late, reads answered after a host reset
