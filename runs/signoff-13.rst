@@ -414,4 +414,6 @@ repair reached -374.1 ps, and its legalization had not ended 25 minutes
 later, when the trial was stopped by hand to free the machine for the
 run's checks. The new order is therefore not ready for a layout: the
 cliff after the last legalization, which the second machine showed at
-6457d72, appears here too once the stage's hold repair changes.
+6457d72, appears here too once the stage's hold repair changes. The
+change was taken back after the trial, and those two stages are
+f341dca's again.

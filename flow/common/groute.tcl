@@ -5,6 +5,7 @@ source $flow_dir/common/layout.tcl
 set started [clock seconds]
 load_layout cts $repair_corners
 set ::clock_tree_built 1
+read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 # A level may replace the kit's layer RC for the global-route estimate with
@@ -28,15 +29,6 @@ proc route_or_stop {report args} {
   }
 }
 route_or_stop groute_congestion.rpt -congestion_iterations 50
-# The constraints choose the ports' reference register (at_mean_arrival)
-# when they are read, so they are read once the first global route gives
-# the clocks their wires, and the estimate is made again for their loads.
-# Read on the tree database without parasitics, the twelfth pass's
-# partition chose a register whose clock the global route then put 56 ps
-# after the mean, and the stage judged every input's hold that much better
-# than sign-off.
-estimate_parasitics -global_routing
-read_constraints
 estimate_parasitics -global_routing
 report_layout groute_initial $repair_corners $started {overflow 0}
 

@@ -5,6 +5,7 @@ source $flow_dir/common/layout.tcl
 set started [clock seconds]
 load_layout groute $repair_corners
 set ::clock_tree_built 1
+read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # TRUNK RULE
@@ -45,12 +46,5 @@ if {[file exists $report_dir/route_drc.rpt]} {
 }
 save_stage route
 
-# The constraints are read on the extraction, so that their reference
-# register is the one nearest the mean clock arrival as routed (see the
-# ECO stage), and the extraction is read again for their loads.
 extract_routed_parasitics $level_dir/route.spef $repair_corners
-read_constraints
-foreach corner $repair_corners {
-  read_spef -corner $corner $level_dir/route.spef
-}
 report_layout route $repair_corners $started [list drc_markers $markers antenna_rounds $rounds]

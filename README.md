@@ -65,16 +65,17 @@ verdict as the hand-run one; its top sign-off, checks and hand-off were
 still running when this was written (runs/signoff-13.rst says what
 ended).
 
-After f341dca the global-route and route stages also read the constraints
-on parasitics, and the port-skew step is off (6204931); no layout of
-that commit exists. On the thirteenth pass's tree database the new
-global-route order reaches +6.8 ps at its setup repair (-43.9 before) and
-adds 679 hold cells (2,376 before), but the legalizations after its
-repairs then read -572.9, -439.4 and -627.1 ps, and the trial was stopped
-without converging (runs/signoff-13.rst): the cliff that the second
-machine showed at 6457d72 appears on this machine too once the stage's
-hold repair changes. A `make` at the current commit builds the partition
-again from its global route.
+After f341dca the port-skew step is off (6204931), since it made some
+registers later. That commit also had the global-route and route stages
+read the constraints on parasitics; on the thirteenth pass's tree
+database that global route reached +6.8 ps at its setup repair (-43.9
+before) and added 679 hold cells (2,376 before), but the legalizations
+after its repairs then read -572.9, -439.4 and -627.1 ps, and the trial
+was stopped without converging (runs/signoff-13.rst): the cliff that the
+second machine showed at 6457d72 appears on this machine too once the
+stage's hold repair changes. That change is taken back, so those stages
+are f341dca's again. A `make` at the current commit builds the partition
+again from its first ECO.
 
 The twelfth pass (runs/signoff-12.rst), the layout before this one, lays out the RTL with four mends:
 a full stripe's write requested late, reads answered after a host reset
