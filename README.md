@@ -12,17 +12,16 @@ the board can turn off behind clamps in the always-on top (`izoard_mre`).
 
 ![izoard_mre floorplan](doc/layout.png)
 
-The routed top with the routed partition merged in (twelfth pass, run
-signoff-12, layout of the mended RTL with the flow of 4c85298; the
-caption names 7c06cde, a records commit on top of it; release 1.0's top
-is the tenth pass's, in runs/signoff-10-routing.png), drawn by
-`scripts/layout_image.py` from the final GDS and DEF of both levels, as
-`make final` does in `build/izoard_mre/reports/layout.png`: the
-always-on west column with the two lanes and their session macros, the
-partition `izoard_sw` with its eight buffer banks, four punt FIFO macros
-and standard cells shaded by unit, the east clamp strip and the north and
-south bands, and the M8 rows and M9 straps faint. The routing of the same
-layout is in `runs/signoff-12-routing.png`.
+The routed top with the routed partition merged in (thirteenth pass, run
+signoff-13, the clean run's layout of f341dca, as the caption names it;
+release 1.0's top is the tenth pass's, in runs/signoff-10-routing.png),
+drawn by `scripts/layout_image.py` from the final GDS and DEF of both
+levels, as `make final` does in `build/izoard_mre/reports/layout.png`:
+the always-on west column with the two lanes and their session macros,
+the partition `izoard_sw` with its eight buffer banks, four punt FIFO
+macros and standard cells shaded by unit, the east clamp strip and the
+north and south bands, and the M8 rows and M9 straps faint. The routing
+of the same layout is in `runs/signoff-13-routing.png`.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`, `power_intent.upf`), the RTL in
