@@ -417,3 +417,37 @@ cliff after the last legalization, which the second machine showed at
 6457d72, appears here too once the stage's hold repair changes. The
 change was taken back after the trial, and those two stages are
 f341dca's again.
+
+The run's own sign-off and checks
+---------------------------------
+
+The run's own sign-off steps (``signoff run -j 8 --record``) gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL izoard_sw (not signed off): 23 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL izoard_mre (not signed off): 26 passed; failed: levels; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both repeat the hand-run verdicts; the run reached both levels' sign-off.
+Its project checks (``make -k checks``), in the order they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset
+     - PASS: 17 control outputs known at all 8,193 samples
+   * - isolation
+     - PASS: every clamped output low at all 1,692 samples, 196 decisions
+       while isolated as predicted
+   * - utilization
+     - PASS: partition 63.8%, engine 53.4%; SLVT 796 of 106,620 standard
+       cells (0.7%)
+   * - IR spread (estimate)
+     - PASS: VDD 1.24%, VDD_SW 1.08%, VSS 1.07%
+   * - flat timing (func, iso)
+     - FAIL: setup +3.9 ps at SS (``tap1_data[137]`` into lane 1), hold
+       -12.1 ps at FF inside the partition
+       (``u_regs.gen_counter[7].low_q[6]`` into ``low_q[13]``, in the leaves
+       that the port register step changed), 0 unconstrained endpoints

@@ -59,10 +59,14 @@ port skew 59.7 ps against 47.15 (78.1 before). The top's layout ended at
 by hand on the run's files, is `SIGNOFF FAIL izoard_mre` on the levels
 check alone (the partition's verdict), with ir open on its tool row (VSS
 2.11%): setup +10.5 ps, hold +5.0 ps, port skew 21.3 ps, and every slew
-pin, drc and lvs pass. The run's own partition sign-off gave the same
-verdict as the hand-run one; its top sign-off, checks and hand-off were
-still running when this was written (runs/signoff-13.rst says what
-ended).
+pin, drc and lvs pass. The run's own sign-off steps gave the same
+verdicts (`SIGNOFF FAIL izoard_sw`: slack, clocks, electrical;
+`SIGNOFF FAIL izoard_mre`: levels, ir open), so the clean run reached
+both levels' sign-off. Reset, isolation, utilization and IR spread pass;
+flat timing fails on hold inside the partition (-12.1 ps at FF in
+`u_regs`' counters, beside the leaves that the port-skew step changed)
+with setup +3.9 ps. Scan shift and the hand-off were still running when
+this was written (runs/signoff-13.rst says what ended).
 
 After f341dca the port-skew step is off (6204931), since it made some
 registers later. That commit also had the global-route and route stages
@@ -239,7 +243,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | SLVT at most 32% of cells | 615 of 106,475 standard cells in the engine (0.6%), 489 of them in the partition | make check-utilization, 4c85298 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
 | static IR drop at most 3% at 1.25 times the workload (2.1% top, 0.3% partition at the workload) | partition 0.29% (2.05 mV); top VDD 1.15%, VDD_SW 0.71%, VSS 2.11% at u_sw's centre line, where the check draws the partition's whole current (runs/signoff-11.rst for the M8 phase study); with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.24%, VDD_SW 1.07%, VSS 1.07% (estimate) | signoff-12 and make check-ir-spread, 4c85298 | met at the partition; the top's VSS listed as a tool limit, with the project's estimate standing in (signoff/pending) |
-| flat timing over both levels in every mode and corner | setup -4.0 ps at SS (`tap1_data[204]`), hold -3.5 ps at FF (`tap1_data[249]`), 0 unconstrained endpoints; mean clk arrival of the partition 4.0 ps after the top's at SS, 1.5 ps at FF (limit 10) | make check-flat-timing, 4c85298 | open |
+| flat timing over both levels in every mode and corner | layout of f341dca: setup +3.9 ps at SS (`tap1_data[137]`), hold -12.1 ps at FF inside the partition (`u_regs.gen_counter[7]`), 0 unconstrained endpoints. Layout of 4c85298: setup -4.0 ps, hold -3.5 ps at the tap inputs | make check-flat-timing in the clean run of f341dca (signoff-13); 4c85298 (signoff-12) | open |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated as predicted | make check-isolation, 4c85298 | met |
 | scan chains within one domain, at most 1,500 flops | 17 of up to 1,409 and 1 of 538 in the partition, 4 at the top; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,259 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and check-reset, 4c85298 | met |
