@@ -446,8 +446,15 @@ Its project checks (``make -k checks``), in the order they ended:
        cells (0.7%)
    * - IR spread (estimate)
      - PASS: VDD 1.24%, VDD_SW 1.08%, VSS 1.07%
-   * - flat timing (func, iso)
+   * - flat timing (func, iso, shift)
      - FAIL: setup +3.9 ps at SS (``tap1_data[137]`` into lane 1), hold
        -12.1 ps at FF inside the partition
        (``u_regs.gen_counter[7].low_q[6]`` into ``low_q[13]``, in the leaves
        that the port register step changed), 0 unconstrained endpoints
+   * - scan shift, partition
+     - PASS: 18 chains, 24,480 flops, every bit out after exactly its
+       chain's length (4,259 shift cycles)
+
+The engine's scan shift over both levels and the hand-off were still
+running when this record was last written; if they ended, their
+results are not recorded here.

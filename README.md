@@ -65,8 +65,9 @@ verdicts (`SIGNOFF FAIL izoard_sw`: slack, clocks, electrical;
 both levels' sign-off. Reset, isolation, utilization and IR spread pass;
 flat timing fails on hold inside the partition (-12.1 ps at FF in
 `u_regs`' counters, beside the leaves that the port-skew step changed)
-with setup +3.9 ps. Scan shift and the hand-off were still running when
-this was written (runs/signoff-13.rst says what ended).
+with setup +3.9 ps. The partition's scan shift passes (18 chains); the
+engine's scan shift and the hand-off were still running when this was
+written.
 
 After f341dca the port-skew step is off (6204931), since it made some
 registers later. That commit also had the global-route and route stages
