@@ -455,6 +455,15 @@ Its project checks (``make -k checks``), in the order they ended:
      - PASS: 18 chains, 24,480 flops, every bit out after exactly its
        chain's length (4,259 shift cycles)
 
-The engine's scan shift over both levels and the hand-off were still
-running when this record was last written; if they ended, their
-results are not recorded here.
+   * - scan shift, both levels
+     - PASS: 22 chains, 27,716 flops, every bit out after exactly its
+       chain's length
+   * - hand-off (``make handoff``)
+     - PASS: UPF written, flat port timing and the read-back of the LEF,
+       Liberty and SDC views in every mode and corner; the comparison
+       lists 17 of 32 interface checks differing by more than 10 ps, as in
+       the eleventh pass
+
+The run ended at 13:23 with ``signoff: failed: izoard_sw izoard_mre
+checks`` (exit 2): both levels' sign-off verdicts and the flat timing
+check failed, as above; every other step passed.
