@@ -247,7 +247,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | flat timing over both levels in every mode and corner | layout of f341dca: setup +3.9 ps at SS (`tap1_data[137]`), hold -12.1 ps at FF inside the partition (`u_regs.gen_counter[7]`), 0 unconstrained endpoints. Layout of 4c85298: setup -4.0 ps, hold -3.5 ps at the tap inputs | make check-flat-timing in the clean run of f341dca (signoff-13); 4c85298 (signoff-12) | open |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated as predicted | make check-isolation, 4c85298 | met |
-| scan chains within one domain, at most 1,500 flops | 17 of up to 1,409 and 1 of 538 in the partition, 4 at the top; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,259 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan in the clean run of f341dca (signoff-13) and and check-reset, 4c85298 | met |
+| scan chains within one domain, at most 1,500 flops | 17 of up to 1,409 and 1 of 538 in the partition, 4 at the top; on the final netlists the shift simulation passes through all 22 chains (27,716 flops, 4,259 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and make check-reset in the clean run of f341dca (signoff-13); earlier 4c85298 | met |
 | RTL coverage, 90% of lines and branches | top: lines 99.75%, branches 99.69%; partition: lines 99.66%, branches 99.62% | signoff-12, 1a65ec1 RTL | met; in CI (make signoff-coverage) |
 | mutants (26 of 30, 14 of 20 in control) | top 27 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | signoff-12, 1a65ec1 RTL | met |
 
