@@ -36,6 +36,7 @@ module mre_punt_fifo (
   // WRITE SIDE STATE
   logic         in_packet_q;          // an engine packet has started and not ended
   logic         discarding_q;
+  logic         ready_was_q;          // the read side was seen ready, since the write side's reset
   logic         dropped_q;            // a word of the current packet was discarded
   logic         engine_turn_q;
   logic         response_turn_q;
@@ -44,11 +45,13 @@ module mre_punt_fifo (
   logic [6:0]   write_ptr_q;          // words written to the RAM
   logic [6:0]   write_gray_q;
   logic [6:0]   read_ptr_seen_q;
+  logic         write_ack_q;          // the last read side request seen while the pointers were held at zero
   logic         stage_valid_q;
   logic [5:0]   stage_address_q;
   logic [255:0] stage_data_q;
 
   logic         drop;
+  logic         read_lost;
   logic         open;
   logic         engine_take;
   logic         take;
@@ -62,15 +65,19 @@ module mre_punt_fifo (
   logic [6:0]   read_gray_sync;
   logic         read_idle_sync;
   logic         read_ready_seen;
+  logic         read_request_seen;
 
   // READ SIDE STATE
   logic [6:0]   read_ptr_q;
   logic [6:0]   read_gray_q;
   logic         word_valid_q;
   logic         read_idle_q;
-  logic         read_ready_q;         // out of reset and the write pointer seen at zero
+  logic         read_ready_q;         // out of reset and its request answered
+  logic         read_request_q;       // changes once after each reset, to ask for the write side's answer
+  logic         request_due_q;        // out of reset, request not yet made
 
   logic [6:0]   write_gray_sync;
+  logic         write_ack_sync;
   logic         available;
   logic         read;
   logic [6:0]   read_ptr_next;
@@ -79,9 +86,13 @@ module mre_punt_fifo (
   // Words are taken and thrown away while the host side is in reset, so that
   // punt copies keep completing and their slots still free. A held response
   // is then thrown away at once, ahead of the engine, because one that waited
-  // for a packet boundary could outlast the discarding and be sent.
-  assign drop             = discarding_q || host_rst_seen || !read_ready_seen;
-  assign open             = space_q || drop;
+  // for a packet boundary could outlast the discarding and be sent. The host
+  // reset is seen through its synchronizer, or, when it is too short for that,
+  // when the read side stops being ready. After the write side's own reset
+  // nothing is in flight, so words and responses wait for the read side.
+  assign read_lost        = ready_was_q && !read_ready_seen;
+  assign drop             = discarding_q || host_rst_seen || read_lost;
+  assign open             = (space_q && read_ready_seen) || drop;
   assign in_ready         = engine_turn_q && open && !(drop && resp_valid);
   assign resp_pop         = resp_valid && (drop || (response_turn_q && open));
   assign engine_take      = in_valid && in_ready;
@@ -109,10 +120,12 @@ module mre_punt_fifo (
   always_ff @(posedge clk) begin
     if (rst) begin
       discarding_q <= 1'b0;
+      ready_was_q  <= 1'b0;
       dropped_q    <= 1'b0;
       discard      <= 1'b0;
     end else begin
-      discarding_q <= host_rst_seen || !read_ready_seen || (discarding_q && in_packet_next);
+      discarding_q <= host_rst_seen || read_lost || (discarding_q && (!read_ready_seen || in_packet_next));
+      ready_was_q  <= read_ready_seen;
       discard      <= drop && (resp_pop || (engine_take && !dropped_q));
 
       if (engine_take && in_eop)
@@ -123,13 +136,24 @@ module mre_punt_fifo (
   end
 
   // WRITE POINTERS
-  // The write pointers go to zero only once the read side is seen in reset,
-  // and the read side starts only after it has seen the write pointer at zero.
-  // A pointer that jumps is then never sampled by a running read side, even
-  // when the partition reset reaches the host side a few cycles late.
+  // The write pointers go to zero, and stay there, while the read side is not
+  // seen ready. The read side leaves reset with its pointer at zero and starts
+  // only once this side has answered a request made after that reset: each
+  // release changes the request, and the answer copies it only while the
+  // pointers are held at zero. An answer or a zero pointer from before the
+  // reset, while words were still being written, can't start it, so a pointer
+  // that jumps is never sampled by a running read side, whichever side a reset
+  // reaches first.
   assign accept_ptr_next = accept_ptr_q + 7'(store);
   assign write_ptr_next  = write_ptr_q + 7'(stage_valid_q);
   assign full_mark       = {!read_ptr_seen_q[6], read_ptr_seen_q[5:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_ack_q <= 1'b0;
+    else if (!read_ready_seen)
+      write_ack_q <= read_request_seen;
+  end
 
   always_ff @(posedge clk) begin
     if (!read_ready_seen) begin
@@ -210,6 +234,24 @@ module mre_punt_fifo (
     .q     (read_ready_seen)
   );
 
+  mre_sync #(
+    .WIDTH (1)
+  ) u_read_request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (read_request_q),
+    .q     (read_request_seen)
+  );
+
+  mre_sync #(
+    .WIDTH (1)
+  ) u_write_ack_sync (
+    .clk   (host_clk),
+    .rst_n (1'b1),
+    .d     (write_ack_q),
+    .q     (write_ack_sync)
+  );
+
   // READ SIDE
   // The RAM output register holds the head word, so a read is issued whenever
   // it is empty or being taken, and packets follow each other without a gap.
@@ -217,15 +259,26 @@ module mre_punt_fifo (
   assign read          = available && (!word_valid_q || word_ready);
   assign read_ptr_next = read_ptr_q + 7'(read);
 
+  // The request is made in the first cycle after reset, as the opposite of the
+  // answer then seen. An answer that equals it and is already on its way was
+  // given while the pointers were held at zero with no reader since, so it
+  // may start the read side too.
+  always_ff @(posedge host_clk) begin
+    if (!host_rst && request_due_q)
+      read_request_q <= !write_ack_sync;
+  end
+
   always_ff @(posedge host_clk) begin
     if (host_rst) begin
-      read_ptr_q   <= '0;
-      read_gray_q  <= '0;
-      word_valid_q <= 1'b0;
-      read_idle_q  <= 1'b1;
-      read_ready_q <= 1'b0;
+      read_ptr_q    <= '0;
+      read_gray_q   <= '0;
+      word_valid_q  <= 1'b0;
+      read_idle_q   <= 1'b1;
+      read_ready_q  <= 1'b0;
+      request_due_q <= 1'b1;
     end else begin
-      read_ready_q <= read_ready_q || write_gray_sync == '0;
+      request_due_q <= 1'b0;
+      read_ready_q  <= read_ready_q || (!request_due_q && write_ack_sync == read_request_q && write_gray_sync == '0);
       read_ptr_q   <= read_ptr_next;
       read_gray_q  <= to_gray(read_ptr_next);
       word_valid_q <= read || (word_valid_q && !word_ready);

@@ -72,8 +72,14 @@ reason = "Gray-coded punt FIFO pointers pass two-stage synchronizers. Synthesis 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_punt_fifo.read_ready_q_reg", "u_punt_fifo.read_idle_q_reg"]
-reason = "The read side ready and idle levels are carried into clk by two-stage synchronizers."
+from = ["u_punt_fifo.read_ready_q_reg", "u_punt_fifo.read_idle_q_reg", "u_punt_fifo.read_request_q_reg"]
+reason = "The read side's ready, idle and request levels are carried into clk by two-stage synchronizers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_punt_fifo.write_ack_q_reg"]
+to = ["u_punt_fifo.u_write_ack_sync.stage1*"]
+reason = "The write side's answer to the read side's request is a level carried into host_clk by a two-stage synchronizer."
 
 [[crossing]]
 scheme = "reset"

@@ -1233,6 +1233,7 @@ module izoard_mre_tb;
 
     reads_before_host_release();
     reads_behind_punt_packets();
+    short_host_resets();
   endtask
 
   // READS JUST BEFORE A HOST RELEASE
@@ -1324,6 +1325,52 @@ module izoard_mre_tb;
     checkpoint("reads behind punt packets");
   endtask
 
+  // SHORT HOST RESETS AS A COPY STARTS
+  // A host reset of 0.1 to 2 ns falls in one of the cycles s+4 to s+16 after a one-beat head of a punt-only session
+  // in cycle s, when the punt engine may be offering the copy's header to the empty FIFO. The copy must then be
+  // discarded or sent whole, and the monitor judges every word that the host receives. Before each trial a long host
+  // reset with nothing in flight brings both of the FIFO's pointers to zero.
+  task automatic short_host_resets();
+    longint stamp;
+    longint start;
+    Head    head;
+
+    void'(write_session(11, 1, 32'hFFFF_FFFF, 4'b1000, 3, 11));
+    ready_mode[PUNT] = READY_ON;
+    settle(20);
+    for (int trial = 0; trial < 64; trial++) begin
+      // Empty FIFO, both pointers at zero
+      @(negedge host_clk);
+      host_rst_n = 0;
+      repeat (4) @(posedge host_clk);
+      @(negedge host_clk);
+      host_rst_n = 1;
+      settle(40);
+
+      // One-beat head in cycle s, short host reset in s+4 to s+16
+      stamp = put_head(1, cycle + 2, 11, 1);
+      head = null;
+      for (int waited = 0; waited < 20 && head == null; waited++) begin
+        @(posedge clk);
+        head = head_of(stamp);
+      end
+      if (head == null) begin
+        report_error("short host resets: head not captured");
+        break;
+      end
+      start = head.sop_cycle;
+      // Away from the host_clk edges, where the monitor would race the asynchronous clamp
+      wait_until(start + random_range(4, 16));
+      @(negedge host_clk);
+      #(0.02 + 0.05 * random_range(0, 11));
+      host_rst_n = 0;
+      #(0.1 + 0.1 * random_range(0, 19));
+      host_rst_n = 1;
+      settle(60);
+    end
+    checkpoint("short host resets");
+  endtask
+
   // SWITCHED RESET
   task automatic test_switch_reset();
     int     tag;
@@ -1399,6 +1446,74 @@ module izoard_mre_tb;
     @(negedge clk);
     pwr_sw_rst_n = 1;
     first_admitted("first sop after the switched reset", cycle, 2, 13, 0);
+
+    partition_first_reads();
+  endtask
+
+  // READS IN THE FIRST CYCLE OF SW_READY
+  // The top gives no read that early, so these reads are put on the partition's own configuration pins, in the
+  // first cycle in which sw_ready is high after a switched reset of 8 to 12 cycles. Each must be answered, and the
+  // discard counter at 0x10C must stay at zero.
+  logic [7:0]  forced_tag = '0;
+  logic [15:0] forced_address = '0;
+
+  task automatic partition_first_reads();
+    Response     response;
+    logic [63:0] value;
+    bit          lost;
+    int          address;
+
+    for (int trial = 0; trial < 8; trial++) begin
+      @(negedge clk);
+      pwr_sw_rst_n = 0;
+      settle(random_range(8, 12));
+      @(negedge clk);
+      pwr_sw_rst_n = 1;
+      while (dut.u_sw.sw_ready !== 1'b1)
+        @(negedge clk);
+
+      // Read on the partition's pins in that cycle
+      address = trial % 2 == 0 ? 16'h109 : STATUS;
+      response = new();
+      response.tag = next_tag;
+      next_tag = (next_tag + 1) % 256;
+      response.address = address;
+      response.issue_cycle = cycle;
+      expect_register(response, address);
+      if (address == STATUS)
+        response.care = '0;
+      pending_responses.push_back(response);
+      response_by_tag[response.tag] = response;
+      force dut.u_sw.cfg_valid = 1'b1;
+      forced_tag = 8'(response.tag);
+      forced_address = 16'(address);
+      force dut.u_sw.cfg_tag = forced_tag;
+      force dut.u_sw.cfg_addr = forced_address;
+      force dut.u_sw.cfg_ao = 1'b0;
+      force dut.u_sw.cfg_err = 1'b0;
+      force dut.u_sw.cfg_data = 64'h0;
+      @(negedge clk);
+      // A released net may keep its forced value until its driver next changes, so valid is forced low first.
+      force dut.u_sw.cfg_valid = 1'b0;
+      @(negedge clk);
+      release dut.u_sw.cfg_valid;
+      release dut.u_sw.cfg_tag;
+      release dut.u_sw.cfg_addr;
+      release dut.u_sw.cfg_ao;
+      release dut.u_sw.cfg_err;
+      release dut.u_sw.cfg_data;
+
+      settle(200);
+      if (!response.done)
+        report_error($sformatf("read of 0x%03h on the partition's pins in the first cycle of sw_ready not answered",
+                               address));
+      cfg_read(16'h10C, value, lost);
+      if (lost)
+        report_error("read of the discard counter after the partition's first read lost");
+      else if (value[31:0] != 0)
+        report_error($sformatf("discard counter %0d after a read in the first cycle of sw_ready", value[31:0]));
+    end
+    checkpoint("reads in the first cycle of sw_ready");
   endtask
 
   // POWER SEQUENCE
