@@ -1447,73 +1447,42 @@ module izoard_mre_tb;
     pwr_sw_rst_n = 1;
     first_admitted("first sop after the switched reset", cycle, 2, 13, 0);
 
-    partition_first_reads();
+    reads_with_slow_host();
   endtask
 
-  // READS IN THE FIRST CYCLE OF SW_READY
-  // The top gives no read that early, so these reads are put on the partition's own configuration pins, in the
-  // first cycle in which sw_ready is high after a switched reset of 8 to 12 cycles. Each must be answered, and the
+  // READS SOON AFTER A SWITCHED RESET, WITH A SLOW HOST CLOCK
+  // With host_clk at 200 MHz the host side of the punt FIFO leaves the switched reset well after the first reads that
+  // the top forwards, in cycles t+10 to t+12. Their responses must wait for the host side and be answered, and the
   // discard counter at 0x10C must stay at zero.
-  logic [7:0]  forced_tag = '0;
-  logic [15:0] forced_address = '0;
-
-  task automatic partition_first_reads();
-    Response     response;
+  task automatic reads_with_slow_host();
+    int          tag;
+    longint      at;
     logic [63:0] value;
     bit          lost;
-    int          address;
+    Response     response;
 
-    for (int trial = 0; trial < 8; trial++) begin
+    host_period = 5.0;
+    settle(20);
+    for (int trial = 0; trial < 6; trial++) begin
       @(negedge clk);
       pwr_sw_rst_n = 0;
       settle(random_range(8, 12));
       @(negedge clk);
       pwr_sw_rst_n = 1;
-      while (dut.u_sw.sw_ready !== 1'b1)
-        @(negedge clk);
-
-      // Read on the partition's pins in that cycle
-      address = trial % 2 == 0 ? 16'h109 : STATUS;
-      response = new();
-      response.tag = next_tag;
-      next_tag = (next_tag + 1) % 256;
-      response.address = address;
-      response.issue_cycle = cycle;
-      expect_register(response, address);
-      if (address == STATUS)
-        response.care = '0;
-      pending_responses.push_back(response);
-      response_by_tag[response.tag] = response;
-      force dut.u_sw.cfg_valid = 1'b1;
-      forced_tag = 8'(response.tag);
-      forced_address = 16'(address);
-      force dut.u_sw.cfg_tag = forced_tag;
-      force dut.u_sw.cfg_addr = forced_address;
-      force dut.u_sw.cfg_ao = 1'b0;
-      force dut.u_sw.cfg_err = 1'b0;
-      force dut.u_sw.cfg_data = 64'h0;
-      @(negedge clk);
-      // A released net may keep its forced value until its driver next changes, so valid is forced low first.
-      force dut.u_sw.cfg_valid = 1'b0;
-      @(negedge clk);
-      release dut.u_sw.cfg_valid;
-      release dut.u_sw.cfg_tag;
-      release dut.u_sw.cfg_addr;
-      release dut.u_sw.cfg_ao;
-      release dut.u_sw.cfg_err;
-      release dut.u_sw.cfg_data;
-
-      settle(200);
-      if (!response.done)
-        report_error($sformatf("read of 0x%03h on the partition's pins in the first cycle of sw_ready not answered",
-                               address));
+      at = put_command(cycle + 10 + trial % 3, 2, 16'h109, '0, tag);
+      wait_response(tag, at, response);
+      if (response == null || !response.done || response.lost)
+        report_error($sformatf("read with its sop in cycle t+%0d after a switched reset not answered with a slow host clock",
+                               10 + trial % 3));
       cfg_read(16'h10C, value, lost);
       if (lost)
-        report_error("read of the discard counter after the partition's first read lost");
+        report_error("read of the discard counter after a switched reset lost");
       else if (value[31:0] != 0)
-        report_error($sformatf("discard counter %0d after a read in the first cycle of sw_ready", value[31:0]));
+        report_error($sformatf("discard counter %0d after a switched reset with a slow host clock", value[31:0]));
     end
-    checkpoint("reads in the first cycle of sw_ready");
+    host_period = 1.25;
+    settle(20);
+    checkpoint("reads after a switched reset with a slow host clock");
   endtask
 
   // POWER SEQUENCE
