@@ -59,13 +59,14 @@ Findings
        data word for a header and loses framing for good. Resuming writes
        in mid-packet does the same.
      - serious
-     - ``host_rst_n`` is also synchronized into ``clk``. While either side
-       is in reset both pointers are held at zero and the write side
-       discards, so the host receives only whole packets.
-     - ``+test=host_reset``, with a host reset in mid-traffic. Every later
-       punt
-       packet is whole and starts with a header, and every slot count
-       returns to zero.
+     - ``host_rst_n`` is also synchronized into ``clk``. While the read
+       side is not ready both pointers are held at zero and the write side
+       discards; the read side starts only on the write side's answer to a
+       request made after its reset. The host receives only whole packets.
+     - ``+test=host_reset``, with a host reset in mid-traffic and with
+       host resets of 0.1 to 2 ns as a copy starts into the empty FIFO.
+       Every later punt packet is whole and starts with a header, and
+       every slot count returns to zero.
    * - 4
      - The session macros have no reset. The first head after main reset
        reads an unwritten row, so its decision is unknown in four-state

@@ -307,8 +307,8 @@ All counters are 32 bits, cleared by the reset of their domain, wrap at
        punt)
    * - 0x10C
      - RO
-     - punt packets and configuration responses discarded because a
-       side of the punt FIFO was in reset
+     - punt packets and configuration responses discarded because of a
+       host reset
    * - 0x10D
      - RO
      - configuration reads dropped because four responses were held
@@ -453,27 +453,29 @@ Let cycle t be the first in which none of the three conditions holds,
 which after a main reset is the first cycle after it ends. A head whose
 sop is in cycle t+9 or later finds the domain ready, whichever condition
 ended last, and a sampled head whose sop comes between the reset and
-cycle t+8 is counted as unavailable.
+cycle t+8 is counted as unavailable. A configuration read whose sop is in
+cycle t+10 or later is answered, and one whose sop comes between the
+reset and cycle t+9 is lost and counted as unavailable.
 Decisions are unaffected. The channels' ``valid`` outputs are low from
 the first edge of their clock after the switched domain enters reset.
-With ``host_clk`` slower than 800 MHz, punt packets and responses that
-reach the FIFO within three ``host_clk`` periods and three ``clk`` cycles
-after ``sw_rst_n`` rises may be discarded, and are then counted at 0x10C.
+Punt packets and responses that reach the punt FIFO before its host side
+has left the switched reset wait for it, so none is discarded.
 
 Host reset (``host_rst_n``). The host side of the punt FIFO and the punt
 port are reset, and the punt clamps close at once. They leave reset, and
 the punt clamps open, at the second rising edge of ``host_clk`` after
 ``host_rst_n`` rises. The main side sees both edges of the host reset
-through a two-stage synchronizer on ``clk``. A configuration read whose
-sop is in cycle c is discarded if ``host_rst_n`` is still low at the
-rising edge of ``clk`` that ends cycle c+1. Once the main side sees the
+through a two-stage synchronizer on ``clk``; a host reset too short for
+it is seen when the host side stops being ready, a few cycles later. A
+configuration read whose sop is in cycle c is discarded if ``host_rst_n``
+is still low at the rising edge of ``clk`` that ends cycle c+1. Once the main side sees the
 host reset, the punt engine discards the rest of the packet it is
 writing and every later packet, counting each packet from which it
 discarded words. Responses held or arriving while it discards are
 discarded and counted the same way. It stops discarding at the first
 packet boundary after both sides of the FIFO have left reset, so the
 host always receives whole packets that begin with a header. With
-``host_clk`` at 800 MHz, both sides have left reset at most 8 cycles of
+``host_clk`` at 800 MHz, both sides have left reset at most 13 cycles of
 ``clk`` after ``host_rst_n`` rises, so discarding ends then or at the end
 of the packet then being written. Words already in the FIFO or the punt
 port are lost and not counted. Copies to

@@ -99,7 +99,8 @@ mode. The two clocks meet only in these crossings, each through
 
 - the punt FIFO's Gray write pointer into ``host_clk`` and its Gray read
   pointer into ``clk``
-- the FIFO read side's ready and idle flags into ``clk``
+- the FIFO read side's ready, idle and request flags into ``clk``, and the
+  write side's answer to the request into ``host_clk``
 - the partition reset into ``host_clk`` for the FIFO's read side
 - ``host_rst_n`` into ``clk`` for the FIFO's write side
 - the isolation enable into ``host_clk`` for the punt clamps
@@ -268,7 +269,8 @@ t+5.
 
 Write port (``mre_write_port``)
    The write port gathers each lane's beats into stripes and requests a
-   stripe write when a stripe is full or its head ends. Each lane has two
+   stripe write when a full stripe's head has its next beat or ends, or
+   when its head ends. Each lane has two
    stripe registers, one filling while the other waits for its write. A head
    is admitted at its sop, in the cycle its sop beat is in the input
    register, when the slot manager offers it a slot, every destination
@@ -337,12 +339,16 @@ Punt FIFO (``mre_punt_fifo``)
    ``clk``, the read side on ``host_clk``, and 7-bit Gray pointers cross
    through ``mre_sync``. Configuration responses are merged into the punt
    stream between packets, ahead of a waiting packet. The write side
-   discards from the moment it sees the host reset, including the rest of
-   the packet it is writing, and stops only before a header once both
-   sides are out of reset. Its pointers return to zero only once the read
-   side is seen in reset, and the read side starts only after it has seen
-   the write pointer at zero. A running read side thus never samples a
-   pointer that jumps. Words enter the macros through a 256-bit write
+   discards from the moment it sees the host reset, or sees the read side
+   stop being ready, including the rest of the packet it is writing, and
+   stops only before a header once both sides are out of reset. Its
+   pointers return to zero, and stay there, while the read side is not
+   seen ready. After each reset the read side makes a new request and
+   starts only once the write side has answered it with its pointers at
+   zero, so no zero pointer or answer from before the reset can start it.
+   A running read side thus never samples a pointer that jumps. After the
+   write side's own reset, copies and responses wait for the read side.
+   Words enter the macros through a 256-bit write
    stage, and the write side holds about 320 flops with its
    synchronizers.
 
@@ -1154,8 +1160,9 @@ The models fix these rules, which the RTL follows:
 - Every buffer access takes effect in grant order with one latency, so a
   copy may signal completion at its last read grant, before the data
   returns.
-- A stripe write is requested only once its stripe is complete (full, or
-  its head has ended), and then goes before every read.
+- A stripe write is requested only once its stripe is complete (full and
+  followed by its head's next beat or end, or its head has ended), and then
+  goes before every read.
 
 The models leave out resets, isolation, the punt FIFO and responses,
 room drops in the message model, and beat timing in the pipeline model. They
