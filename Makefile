@@ -13,6 +13,8 @@ LAYOUT_THREADS := 14
 # threads each, and the router's result depends on the thread count, so the
 # stage keeps that count.
 ECO_THREADS_izoard_sw := 7
+# Its third pass was first run at 6 threads in the fourteenth pass.
+ECO3_THREADS_izoard_sw := 6
 OPENROAD = openroad -no_init -no_splash -exit -threads
 YOSYS = yosys -q
 STAMP = $(PYTHON) scripts/stamp.py
@@ -217,6 +219,19 @@ $(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/eco.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$
 
 $(BUILD)/$(1)/eco2.odb: $(BUILD)/$(1)/stamps/eco2
 	$(call RUN_STAGE,$(1),eco2,$(FLOW)/common/eco.tcl,ECO_SOURCE=eco ECO_STAGE=eco2,$(LAYOUT_THREADS))
+
+# A third pass (eco3) puts delay chains where the second pass's extraction
+# leaves hold short, and routes only them. It is not part of the flow yet:
+# its first trial did not end (runs/signoff-14.rst). Run by hand with
+# make build/izoard_sw/eco3.odb; final still reads eco2.
+$(BUILD)/$(1)/stamps/eco3: $(BUILD)/$(1)/eco2.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
+	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) $(BALANCE_TCL_$(1)) \
+	  $(FLOW)/$(1)/setup.tcl\#PLACEMENT "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" \
+	  $(FLOW)/$(1)/setup.tcl\#ECO "$(FLOW)/$(1)/setup.tcl#ECO THIRD PASS" \
+	  $(LAYOUT_VIEWS_$(1)) ECO_SOURCE=eco2
+
+$(BUILD)/$(1)/eco3.odb: $(BUILD)/$(1)/stamps/eco3
+	$(call RUN_STAGE,$(1),eco3,$(FLOW)/common/eco.tcl,ECO_SOURCE=eco2 ECO_STAGE=eco3,$(or $(ECO3_THREADS_$(1)),$(LAYOUT_THREADS)))
 
 $(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/$(ECO_LAST_$(1)).odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/final.tcl $(LAYOUT_TCL) \

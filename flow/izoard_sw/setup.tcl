@@ -301,3 +301,28 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2"} {
   # pins over 320 ps at SS fell to 45, the worst from 474.5 to 449.3 ps).
   set eco_slew_swap 1
 }
+
+# ECO THIRD PASS
+# The first pass's route moves the hold that its delay cells were chosen
+# for, most where it splits a leaf. In the fourteenth pass the second pass
+# ended with four endpoints under 0 ps at FF, down to -19.3 ps, all scan and
+# data inputs of lane 0's bank registers behind leaves that the first pass
+# split, and 13 register and macro inputs under 6 ps (158 under the first
+# pass's 10 ps). The third pass judges the second pass's extraction, puts
+# delay chains where hold is under 6 ps, moves no clock, and routes only its
+# own changes, falling back to a route of every net as the second pass would.
+# Its first trial on that pass chose 14 delay cells; the detailed route's
+# first attempt stopped on five pins without access points, and the second
+# was at 593 violations at 80% when the machine ran out of memory and ended
+# it. The flow's final stage therefore still reads the second pass.
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco3"} {
+  set eco_hold_margin 6                ;# ps, macro pins
+  set eco_hold_register_margin 6       ;# ps
+  set eco_full_reroute 0
+  set eco_slew_repeater ""
+  set eco_slew_swap 1
+  unset -nocomplain eco_clock_slew_limit
+  unset -nocomplain eco_late_clock_limit
+  unset -nocomplain eco_port_clock_limit
+  unset -nocomplain eco_leaf_split_distance
+}
