@@ -1220,3 +1220,133 @@ this file.
      -
      -
      - signoff-13.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_sw
+     - tree
+     - -2.6
+     - -11
+     - -2.8 (FF)
+     -
+     -
+     - 15,437; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_sw
+     - global route
+     - +28.2
+     - 0
+     - -3.8 (FF)
+     - 0
+     -
+     - 15,574; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_sw
+     - detailed route
+     - -26.6
+     - -329
+     - -27.9 (FF)
+     -
+     - 0
+     - 15,574; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_sw
+     - ECO
+     - -6.2
+     - -8
+     - -19.3 (FF)
+     -
+     - 0
+     - 15,760; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_sw
+     - second ECO, final
+     - +0.5
+     - 0
+     - -19.3 (FF)
+     -
+     -
+     - 15,760; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_sw
+     - sign-off (SIGNOFF FAIL: ir, slack, clocks)
+     - +0.5
+     -
+     - -19.3 (FF)
+     -
+     -
+     - 15,760; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_sw
+     - third ECO, trial by hand (did not end)
+     -
+     -
+     -
+     -
+     -
+     - 15,760; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_mre
+     - tree
+     - -35.0
+     - -605
+     - -3.0 (FF)
+     -
+     -
+     - 2,129; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_mre
+     - global route
+     - -8.2
+     - -8
+     - -31.4 (FF)
+     - 0
+     -
+     - 2,157; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_mre
+     - detailed route
+     - -11.4
+     - -256
+     - -14.2 (FF)
+     -
+     - 0
+     - 2,157; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_mre
+     - ECO
+     - -7.7
+     - -22
+     - +6.4 (FF)
+     -
+     - 0
+     - 2,171; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_mre
+     - second ECO
+     - -7.7
+     - -12
+     - +8.1 (FF)
+     -
+     - 0
+     - 2,171; signoff-14.rst
+   * - signoff-14
+     - 6a42c4d
+     - izoard_mre
+     - sign-off (SIGNOFF FAIL: levels)
+     - +2.4
+     -
+     - +8.1 (FF)
+     -
+     -
+     - 2,171; signoff-14.rst
