@@ -271,3 +271,17 @@ path across the boundary meets.
 
 The run's ``signoff run --record`` wrote runs/signoff.csv (the
 partition's excepted endpoints are 96, 88 before).
+
+Hand-off
+--------
+
+The run's own ``make handoff`` step overlapped a hand-run of the same
+target in the same checkout, started to save time, and its comparison
+failed on rows that the two runs had written over each other ("55 rows are
+in one view only"), so the run ended with ``signoff: failed: izoard_sw
+izoard_mre checks handoff``. ``make handoff`` was then run again alone,
+from an empty ``build/handoff``: every read-back (three modes, three
+corners) and the flat timing pass, 13 of the 32 interfaces differ from
+flat timing by more than 10 ps (17 in the thirteenth pass), 24 rows are
+timed in one view only, and the UPF is written with 2 differences from the
+power intent, as before.

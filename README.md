@@ -60,9 +60,12 @@ stage rebuilt).
   draws the partition's current), and says that nothing fails under the
   tool row, so `signoff/pending` no longer lists it; `make
   check-ir-spread` still gives the spread estimate (VSS 1.11%).
-- Reset, isolation, utilization and IR spread pass. Flat timing fails on
-  the partition's own hold miss (-19.3 ps at FF), with setup +0.5 ps and
-  every endpoint constrained.
+- Reset, isolation, utilization, IR spread and scan shift (22 chains)
+  pass. Flat timing fails on the partition's own hold miss (-19.3 ps at
+  FF), with setup +0.5 ps and every endpoint constrained. The hand-off
+  passes when run alone (13 of 32 interfaces differ from flat timing by
+  more than 10 ps); the run's own hand-off step overlapped a hand-run of
+  the same target and failed on the rows they wrote over each other.
 - A third ECO pass for the last hold misses (`eco3`, in the tree since
   52c9a02 and run by hand with `make build/izoard_sw/eco3.odb`; the final
   stage still reads `eco2`) chose 14 delay cells in a trial, but its route
