@@ -45,7 +45,7 @@ The interface's host-reset timing is now 13 clk cycles (8 before), and the
 switched reset discards no punt packet or response. The bench, coverage,
 mutant and crossing checks pass on the new RTL. `make -j2 signoff` ran on
 this machine from synthesis (build folder of the thirteenth pass, every
-stage rebuilt).
+stage rebuilt); a `make` at the current commit builds this layout.
 
 - Partition: `SIGNOFF FAIL izoard_sw` (24 passed; failed: ir, slack,
   clocks). Setup passes (+0.5 ps at SS; -171.2 ps in the thirteenth
@@ -119,7 +119,7 @@ after its repairs then read -572.9, -439.4 and -627.1 ps, and the trial
 was stopped without converging (runs/signoff-13.rst): the cliff that the
 second machine showed at 6457d72 appears on this machine too once the
 stage's hold repair changes. That change is taken back, so those stages
-are f341dca's again. A `make` at the current commit builds the partition
+are f341dca's again. A `make` at 30e25a2 built the partition
 again from its first ECO.
 
 The twelfth pass (runs/signoff-12.rst), the layout before this one, lays out the RTL with four mends:
