@@ -13,8 +13,6 @@ LAYOUT_THREADS := 14
 # threads each, and the router's result depends on the thread count, so the
 # stage keeps that count.
 ECO_THREADS_izoard_sw := 7
-# Its third pass was first run at 6 threads in the fourteenth pass.
-ECO3_THREADS_izoard_sw := 6
 OPENROAD = openroad -no_init -no_splash -exit -threads
 YOSYS = yosys -q
 STAMP = $(PYTHON) scripts/stamp.py
@@ -115,7 +113,11 @@ PICTURE_OPTIONS_$(TOP) := -rd partition_def=$(BUILD)/$(PARTITION)/final.def \
 # route of every net moved the slack that its delay cells had fixed (setup
 # -6.7 ps, hold -9.3 ps, 25 slew pins); the top's left 3 hold endpoints at
 # -0.2 ps and one slew pin.
-ECO_LAST_$(PARTITION) := eco2
+# The partition takes a third pass (eco3) on the second one's extraction:
+# in the fourteenth pass the second left four hold endpoints at FF (down to
+# -19.3 ps), 72 port registers clocked more than 47.15 ps before the mean
+# at SS, and a ground drop of 0.331% under two clock buffers on one rail.
+ECO_LAST_$(PARTITION) := eco3
 ECO_LAST_$(TOP) := eco2
 
 define level_rules
@@ -220,10 +222,9 @@ $(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/eco.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$
 $(BUILD)/$(1)/eco2.odb: $(BUILD)/$(1)/stamps/eco2
 	$(call RUN_STAGE,$(1),eco2,$(FLOW)/common/eco.tcl,ECO_SOURCE=eco ECO_STAGE=eco2,$(LAYOUT_THREADS))
 
-# A third pass (eco3) puts delay chains where the second pass's extraction
-# leaves hold short, and routes only them. It is not part of the flow yet:
-# its first trial did not end (runs/signoff-14.rst). Run by hand with
-# make build/izoard_sw/eco3.odb; final still reads eco2.
+# A third pass (eco3) delays early port register branches, moves listed
+# clock buffers off a shared rail, puts delay chains where the second
+# pass's extraction leaves hold short, and routes only its changes.
 $(BUILD)/$(1)/stamps/eco3: $(BUILD)/$(1)/eco2.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) $(BALANCE_TCL_$(1)) \
 	  $(FLOW)/$(1)/setup.tcl\#PLACEMENT "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" \

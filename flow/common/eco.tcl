@@ -391,7 +391,7 @@ proc worst_input_setup {sta_inst} {
       set worst $slack
     }
   }
-  return [sta::time_sta_ui $worst]
+  return $worst
 }
 
 # The timing pin of a database pin.
@@ -557,6 +557,246 @@ if {[info exists eco_port_clock_limit]} {
   lassign [tap_port_clocks $eco_port_clock_limit $eco_port_tap_levels $eco_hold_setup_guard] port_clock_taps tapped
   foreach inst $tapped {
     dict unset before [$inst getName]
+  }
+}
+
+# EARLY PORT CLOCKS
+# In the fourteenth pass 72 port registers were clocked more than 47.15 ps
+# before the registers' mean at SS (the configuration request registers and
+# lane 0 and 1's valid and end registers, down to -60.9 ps), all under two
+# level-3 buffers of the register tree whose 270 and 240 registers read
+# -55.9 and -45.3 ps from the mean on average, and mirror port 1's valid
+# registers on a leaf of their own (-60.0 ps). A level may set
+# eco_port_early_limit (ps): a port register clocked earlier than that
+# before the mean at some corner gets a buffer ahead of the highest buffer
+# above it, up to eco_port_early_levels levels, all of whose registers are
+# clocked at least eco_port_early_floor before the mean at every corner, so
+# that the whole early branch moves together. Of the masters in
+# eco_port_delay_masters, from the least delay up, the first that brings the
+# branch's port registers within eco_port_early_target of the mean is kept
+# (or else the nearest), while no register of the branch comes later than
+# the limit after the mean and the setup slack at the branch's register
+# outputs keeps eco_hold_setup_guard. The new buffer sits beside
+# the one it feeds, so its own net is short; the net that fed that buffer
+# is routed again, and the hold chains below are chosen with the new clocks.
+proc driver_chain {iterm levels} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set level 0} {$level <= $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  return $chain
+}
+
+# The worst setup slack at an instance's outputs, in ps.
+proc worst_output_setup {sta_inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $sta_inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6 && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A trial buffer of the given master ahead of the branch buffer; returns
+# {worst port distance, latest register, worst output setup}, in ps. The
+# trial is taken out again unless kept.
+proc early_branch_trial {clock means master branch sinks ports keep index} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${::stage}_port_delay_$index]
+  set input [$branch findITerm A]
+  set feed [$input getNet]
+  set net [odb::dbNet_create $block ${::stage}_port_delay_${index}_net]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$branch getLocation]
+  $buffer setPlacementStatus PLACED
+  sta::worst_slack_cmd max
+  set port_worst 0
+  set latest -1e9
+  set setup 1e9
+  foreach pin $sinks {
+    dict for {corner time} [clock_pin_arrival $pin $clock] {
+      set distance [expr {$time - [dict get $means $corner]}]
+      set latest [expr {max($latest, $distance)}]
+      if {[dict exists $ports $pin]} {
+        set port_worst [expr {max($port_worst, abs($distance))}]
+      }
+    }
+    set setup [expr {min($setup, [worst_output_setup [get_cells -of_objects $pin]])}]
+  }
+  if {!$keep} {
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    sta::worst_slack_cmd max
+  }
+  return [list $port_worst $latest $setup]
+}
+
+proc delay_early_port_clocks {limit target floor levels masters guard} {
+  set registers [port_registers]
+  set count 0
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    lassign [::clock_arrival::measure $name] - pins means
+    if {![dict size $means]} {
+      continue
+    }
+    set means [dict map {corner time} $means {sta::time_sta_ui $time}]
+    # Each register's distance from the mean at its earliest and latest
+    # corner, and the buffers above it.
+    set under {}
+    set latest {}
+    set lows {}
+    set chains {}
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set high -1e9
+      set low 1e9
+      dict for {corner time} $corners {
+        set distance [expr {[sta::time_sta_ui $time] - [dict get $means $corner]}]
+        set high [expr {max($high, $distance)}]
+        set low [expr {min($low, $distance)}]
+      }
+      dict set latest $pin $high
+      dict set chains $pin [set chain [driver_chain $iterm $levels]]
+      foreach inst $chain {
+        dict lappend under [$inst getName] $pin
+      }
+      dict set lows $pin $low
+    }
+    # The highest buffer above each early port register whose registers are
+    # all early by the floor.
+    set branches {}
+    dict for {pin chain} $chains {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {![dict exists $registers [$inst getName]] || [dict get $lows $pin] >= -$limit} {
+        continue
+      }
+      set chosen ""
+      foreach buffer $chain {
+        set high [tcl::mathfunc::max {*}[lmap sink [dict get $under [$buffer getName]] {dict get $latest $sink}]]
+        if {$high > -$floor} {
+          break
+        }
+        set chosen $buffer
+      }
+      if {$chosen eq ""} {
+        puts [format "eco: port register %s at %+.1f ps from the %s mean has no early branch" \
+          [$inst getName] [dict get $lows $pin] $name]
+        continue
+      }
+      dict set branches [$chosen getName] $chosen
+    }
+    # A branch inside another one goes with it.
+    foreach branch_name [dict keys $branches] {
+      foreach sink [dict get $under $branch_name] {
+        foreach inst [dict get $chains $sink] {
+          if {[$inst getName] ne $branch_name && [dict exists $branches [$inst getName]] &&
+              [lsearch -exact [dict get $chains $sink] [dict get $branches $branch_name]] <
+              [lsearch -exact [dict get $chains $sink] $inst]} {
+            dict unset branches $branch_name
+            break
+          }
+        }
+        if {![dict exists $branches $branch_name]} {
+          break
+        }
+      }
+    }
+    dict for {branch_name branch} $branches {
+      set sinks [dict get $under $branch_name]
+      set ports {}
+      set before_worst 0
+      foreach sink $sinks {
+        if {[dict exists $registers [[[sta::sta_to_db_pin $sink] getInst] getName]]} {
+          dict set ports $sink 1
+          set before_worst [expr {max($before_worst, -[dict get $lows $sink])}]
+        }
+      }
+      # The masters are listed from the least delay to the most; the first
+      # that brings the port registers within the target is kept, since
+      # every picosecond more costs setup after the branch and hold into it.
+      set best ""
+      set best_worst $before_worst
+      foreach master_name $masters {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+          error "eco: no master $master_name"
+        }
+        lassign [early_branch_trial $name $means $master $branch $sinks $ports 0 $count] worst high setup
+        puts [format "eco: branch %s (%d registers, %d on ports, %.1f ps early) behind %s: ports %.1f ps from the %s mean, latest %+.1f ps, output setup %.1f ps" \
+          $branch_name [llength $sinks] [dict size $ports] $before_worst $master_name $worst $name $high $setup]
+        if {$high > $limit || $setup < $guard} {
+          break
+        }
+        if {$worst < $best_worst} {
+          set best $master
+          set best_worst $worst
+        }
+        if {$worst <= $target} {
+          break
+        }
+      }
+      if {$best eq ""} {
+        puts "eco: branch $branch_name keeps its clock"
+        continue
+      }
+      early_branch_trial $name $means $best $branch $sinks $ports 1 $count
+      puts [format "eco: branch %s clocked behind a %s (%.1f ps from the mean, was %.1f)" \
+        $branch_name [$best getName] $best_worst $before_worst]
+      incr count
+    }
+  }
+  puts "eco: $count early port register branches delayed"
+  return $count
+}
+set port_delays 0
+if {[info exists eco_port_early_limit]} {
+  set port_delays [delay_early_port_clocks $eco_port_early_limit $eco_port_early_target $eco_port_early_floor $eco_port_early_levels \
+    $eco_port_delay_masters $eco_hold_setup_guard]
+}
+
+# RAIL HOT SPOTS
+# Sign-off's static drop peaks where two clock buffers of the tree draw
+# their current into one stretch of rail near a macro's edge, where the rail
+# is fed from one side only. A level may list such cells in eco_rail_moves
+# as {instance dx dy} (um); each moves by that much, is legalized beside
+# that spot and has its nets routed again. A listed cell that is not in the
+# database stops the stage, since the list was read from one layout.
+set rail_moves 0
+if {[info exists eco_rail_moves]} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {name dx dy} $eco_rail_moves {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: $name, listed in eco_rail_moves, is not in the database"
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round($dx * $units)}] [expr {$y + round($dy * $units)}]
+    $inst setPlacementStatus PLACED
+    dict unset before $name
+    puts [format "eco: %s moved by %.2f, %.2f um off a shared rail" $name $dx $dy]
+    incr rail_moves
   }
 }
 
@@ -899,7 +1139,7 @@ dict for {name entry} $slew_nets {
 }
 puts "eco: $repeaters slew repeaters, $slew_split of them for part of their loads, $slew_skipped nets left for their loads' hold"
 
-if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0 && $port_clock_taps == 0 &&
+if {!$eco_repair && $hold_inserted == 0 && $repeaters == 0 && [llength $balance_buffers] == 0 && $port_clock_taps == 0 && $port_delays == 0 && $rail_moves == 0 &&
     [llength $slow_leaves] == 0 && [llength $split_leaves] == 0} {
   save_stage $stage
   extract_routed_parasitics $level_dir/$stage.spef $repair_corners
@@ -1216,4 +1456,4 @@ report_layout $stage $repair_corners $started [list drc_markers $markers antenna
   swapped_to_slvt $swapped slew_swaps $slew_swapped hold_cells $hold_inserted slew_repeaters $repeaters route_retries $retries \
   clock_balance_buffers [llength $balance_buffers] \
   macro_clock_delays $delayed leaf_buffers_moved $relocated leaves_split $split \
-  late_clock_buffers [llength $late_clocks] port_clock_taps $port_clock_taps hold_bare_chains $hold_bare changed_cells [llength $changed]]
+  late_clock_buffers [llength $late_clocks] port_clock_taps $port_clock_taps port_clock_delays $port_delays rail_moves $rail_moves hold_bare_chains $hold_bare changed_cells [llength $changed]]

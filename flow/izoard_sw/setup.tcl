@@ -308,21 +308,46 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco2"} {
 # ended with four endpoints under 0 ps at FF, down to -19.3 ps, all scan and
 # data inputs of lane 0's bank registers behind leaves that the first pass
 # split, and 13 register and macro inputs under 6 ps (158 under the first
-# pass's 10 ps). The third pass judges the second pass's extraction, puts
-# delay chains where hold is under 6 ps, moves no clock, and routes only its
-# own changes, falling back to a route of every net as the second pass would.
-# Its first trial on that pass chose 14 delay cells; the detailed route's
-# first attempt stopped on five pins without access points, and the second
-# was at 593 violations at 80% when the machine ran out of memory and ended
-# it. The flow's final stage therefore still reads the second pass.
+# pass's 10 ps). The third pass judges the second pass's extraction, delays
+# early port register branches and moves the listed clock buffers (below),
+# puts delay chains where hold is then under 6 ps, swaps, splits and taps no
+# leaf, and routes every data net again along its kept guide, as the first
+# pass does, keeping the wires of every clock net that no change touches.
+# An incremental route of its changes alone did not serve: its first
+# attempt stopped on five pins without access points (DRT-1231) on nets
+# that no change touched, and after those were routed again as well it
+# ended with 390 violations from its fourth iteration to its thirtieth,
+# most in the write port's channel by the west edge, and with the same 390
+# again after every net that they named was routed again
+# (runs/signoff-15.rst).
 if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco3"} {
   set eco_hold_margin 6                ;# ps, macro pins
   set eco_hold_register_margin 6       ;# ps
-  set eco_full_reroute 0
+  set eco_full_reroute 1
   set eco_slew_repeater ""
   set eco_slew_swap 1
   unset -nocomplain eco_clock_slew_limit
   unset -nocomplain eco_late_clock_limit
   unset -nocomplain eco_port_clock_limit
   unset -nocomplain eco_leaf_split_distance
+  # Port registers more than 38 ps before the mean at some corner get their
+  # early branch delayed (fourteenth pass: 72 at SS, down to -60.9 ps,
+  # against sign-off's 47.15 ps). A branch is delayed only if all its
+  # registers are 20 ps or more before the mean.
+  set eco_port_early_limit 38          ;# ps
+  set eco_port_early_target 30         ;# ps
+  set eco_port_early_floor 20          ;# ps
+  set eco_port_early_levels 4
+  set eco_port_delay_masters {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+  # Sign-off's VSS drop of the fourteenth pass peaked at 2.32 mV (0.331%,
+  # against 0.3%) under two BUFx16f buffers of the tree stacked on one
+  # ground rail in the channel between banks 0 hi and 0 lo, at the rail's
+  # end by bank 0 lo, and at 2.11 mV (0.301%) where a BUFx16f leaf and the
+  # punt RAM 2 read-clock buffer share a ground rail at the north edge by
+  # punt RAM 2 and 3; the next peak read 1.78 mV. One of each pair moves
+  # two rows off the shared rail.
+  set eco_rail_moves {
+    clkbuf_3_4_0_clk 0 0.54
+    clkbuf_2_2__f_u_punt_port.u_out_gate_split_5_clk 0 -0.54
+  }
 }
