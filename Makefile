@@ -117,7 +117,7 @@ PICTURE_OPTIONS_$(TOP) := -rd partition_def=$(BUILD)/$(PARTITION)/final.def \
 # in the fourteenth pass the second left four hold endpoints at FF (down to
 # -19.3 ps), 72 port registers clocked more than 47.15 ps before the mean
 # at SS, and a ground drop of 0.331% under two clock buffers on one rail.
-ECO_LAST_$(PARTITION) := eco3
+ECO_LAST_$(PARTITION) := eco4
 ECO_LAST_$(TOP) := eco2
 
 define level_rules
@@ -233,6 +233,18 @@ $(BUILD)/$(1)/stamps/eco3: $(BUILD)/$(1)/eco2.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_
 
 $(BUILD)/$(1)/eco3.odb: $(BUILD)/$(1)/stamps/eco3
 	$(call RUN_STAGE,$(1),eco3,$(FLOW)/common/eco.tcl,ECO_SOURCE=eco2 ECO_STAGE=eco3,$(or $(ECO3_THREADS_$(1)),$(LAYOUT_THREADS)))
+
+# A fourth pass (eco4) mends what the third pass's route of every net left
+# (fifteenth pass: 5 hold endpoints, setup -4.8 ps), with delay chains and
+# SLVT swaps.
+$(BUILD)/$(1)/stamps/eco4: $(BUILD)/$(1)/eco3.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
+	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco.tcl $(LAYOUT_TCL) $(BALANCE_TCL_$(1)) \
+	  $(FLOW)/$(1)/setup.tcl\#PLACEMENT "$(FLOW)/$(1)/setup.tcl#CLOCK TREE" $(FLOW)/$(1)/setup.tcl\#ROUTING "$(FLOW)/$(1)/setup.tcl#DETAILED ROUTE" \
+	  $(FLOW)/$(1)/setup.tcl\#ECO "$(FLOW)/$(1)/setup.tcl#ECO FOURTH PASS" \
+	  $(LAYOUT_VIEWS_$(1)) ECO_SOURCE=eco3
+
+$(BUILD)/$(1)/eco4.odb: $(BUILD)/$(1)/stamps/eco4
+	$(call RUN_STAGE,$(1),eco4,$(FLOW)/common/eco.tcl,ECO_SOURCE=eco3 ECO_STAGE=eco4,$(LAYOUT_THREADS))
 
 $(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/$(ECO_LAST_$(1)).odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/final.tcl $(LAYOUT_TCL) \

@@ -179,7 +179,10 @@ proc hold_ok {inst margin} {
   return 1
 }
 
+# A level may swap cells on paths within eco_swap_setup_margin (ps) of
+# missing setup as well, so that a later route's small changes stay met.
 set swapped 0
+set swap_setup_margin [expr {[info exists eco_swap_setup_margin] ? $eco_swap_setup_margin : 0}]
 if {$eco_vt_swap} {
   set candidates {}
   foreach inst [get_cells *] {
@@ -198,7 +201,7 @@ if {$eco_vt_swap} {
     foreach entry $candidates {
       lassign $entry inst fast
       set slack [get_property [lindex [get_pins -of_objects $inst -filter "direction == output"] 0] slack_max]
-      if {$slack ne "" && $slack ne "INF" && $slack < 0 && [hold_ok $inst $eco_swap_hold_margin]} {
+      if {$slack ne "" && $slack ne "INF" && $slack < $swap_setup_margin && [hold_ok $inst $eco_swap_hold_margin]} {
         replace_cell $inst $fast
         incr count
       } else {

@@ -351,3 +351,29 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco3"} {
     clkbuf_2_2__f_u_punt_port.u_out_gate_split_5_clk 0 -0.54
   }
 }
+
+# ECO FOURTH PASS
+# In the fifteenth pass the third pass's route of every net left hold under
+# 0 ps at five inputs of the configuration request registers (down to
+# -8.3 ps at SS, an SI behind the branch that the third pass delayed by an
+# HB3xp67, 81 ps at SS and 51 ps at FF on the extraction) and setup at
+# -4.8 ps at mirror port 1's output data 156. The fourth pass judges the
+# third pass's extraction, swaps to SLVT the cells on paths within 8 ps of
+# missing setup, puts delay chains where hold is under 8 ps, and routes
+# every data net again along its kept guide, as the third pass does. Its
+# trial with an incremental route of its own changes (7 delay cells, 2
+# swaps) stopped on a pin without an access point in each of its first two
+# attempts, and its third ended at 160 violations from its third iteration
+# to its thirtieth, most on the nets that the retries had taken out.
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco4"} {
+  set eco_swap_setup_margin 8          ;# ps
+  set eco_hold_margin 8                ;# ps, macro pins
+  set eco_hold_register_margin 8       ;# ps
+  set eco_full_reroute 1
+  set eco_slew_repeater ""
+  set eco_slew_swap 1
+  unset -nocomplain eco_clock_slew_limit
+  unset -nocomplain eco_late_clock_limit
+  unset -nocomplain eco_port_clock_limit
+  unset -nocomplain eco_leaf_split_distance
+}
