@@ -1350,3 +1350,93 @@ this file.
      -
      -
      - 2,171; signoff-14.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_sw
+     - third ECO
+     - -4.8
+     - -5.9
+     - -8.3 (SS)
+     - 
+     - 0
+     - 15,767; signoff-15.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_sw
+     - fourth ECO, final
+     - +11.2
+     - 0
+     - -1.2 (SS)
+     - 
+     - 0
+     - 15,769; signoff-15.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_sw
+     - sign-off (SIGNOFF FAIL: slack)
+     - +11.2
+     - 
+     - -2.6 (SS)
+     - 
+     - 
+     - 15,769; signoff-15.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_mre
+     - tree
+     - -35.0
+     - 
+     - -3.0 (FF)
+     - 
+     - 
+     - 2,129; signoff-15.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_mre
+     - global route
+     - -8.2
+     - 
+     - -31.4 (FF)
+     - 0
+     - 
+     - 2,156; signoff-15.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_mre
+     - detailed route
+     - -11.6
+     - 
+     - -14.4 (FF)
+     - 
+     - 0
+     - 2,156; signoff-15.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_mre
+     - ECO
+     - -4.5
+     - 
+     - +4.9 (FF)
+     - 
+     - 0
+     - 2,168; signoff-15.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_mre
+     - second ECO
+     - -4.3
+     - 
+     - +8.7 (FF)
+     - 
+     - 0
+     - 2,169; signoff-15.rst
+   * - signoff-15
+     - 290eea1
+     - izoard_mre
+     - sign-off (SIGNOFF FAIL: levels)
+     - +5.2
+     -
+     - +9.0
+     -
+     -
+     - 2,169; signoff-15.rst

@@ -12,18 +12,16 @@ the board can turn off behind clamps in the always-on top (`izoard_mre`).
 
 ![izoard_mre floorplan](doc/layout.png)
 
-The routed top with the routed partition merged in (fourteenth pass, run
-signoff-14, the layout of 6a42c4d; the caption names 96bd1ed, the
-checkout when the picture was drawn, whose later commits changed only the
-bench and documents; release 1.0's top is the tenth pass's, in
-runs/signoff-10-routing.png),
+The routed top with the routed partition merged in (fifteenth pass, run
+signoff-15, the RTL of 6a42c4d laid out with the flow of 290eea1; release
+1.0's top is the tenth pass's, in runs/signoff-10-routing.png),
 drawn by `scripts/layout_image.py` from the final GDS and DEF of both
 levels, as `make final` does in `build/izoard_mre/reports/layout.png`:
 the always-on west column with the two lanes and their session macros,
 the partition `izoard_sw` with its eight buffer banks, four punt FIFO
 macros and standard cells shaded by unit, the east clamp strip and the
 north and south bands, and the M8 rows and M9 straps faint. The routing
-of the same layout is in `runs/signoff-14-routing.png`.
+of the same layout is in `runs/signoff-15-routing.png`.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`, `power_intent.upf`), the RTL in
@@ -33,44 +31,39 @@ in `signoff/`, and the run records in `runs/`.
 
 ## Status
 
-The fourteenth pass (runs/signoff-14.rst) lays out the RTL with two more
-mends in the punt FIFO (6a42c4d): after each reset its read side makes a
-request and starts only on the write side's answer, given while the write
-pointers are held at zero, so that a short host reset as a copy starts no
-longer sends the host stale words; and after the partition's own reset,
-copies and responses wait for the read side instead of being discarded.
-Each has a bench case that fails before the mend (short host resets at
-the top; reads right after a switched reset with a 200 MHz host clock).
-The interface's host-reset timing is now 13 clk cycles (8 before), and the
-switched reset discards no punt packet or response. The bench, coverage,
-mutant and crossing checks pass on the new RTL. `make -j2 signoff` ran on
-this machine from synthesis (build folder of the thirteenth pass, every
-stage rebuilt); a `make` at the current commit builds this layout.
+The fifteenth pass (runs/signoff-15.rst) takes the fourteenth pass's
+partition (the layout of 6a42c4d; the RTL is unchanged) through two more
+ECO passes, now part of the flow (c973aa4, 290eea1). The third delays the
+branches of the register tree whose port registers were clocked early
+(an HB3xp67 or a BUFx2 ahead of four branch buffers, chosen by trial on
+the extraction), moves two clock buffers off a ground rail that they
+shared, adds delay chains and routes every data net again along its kept
+guide; the fourth swaps cells near setup misses to SLVT, adds delay chains
+where that route left hold short, and routes the same way. An incremental
+route of either pass's changes alone did not end clean: it stopped on pins
+without access points on nets that no change touched, and then kept 390
+and 160 violations. The ECO stages were run by hand with their own
+commands and taken into the build folder by make's stamp step, and the
+rest as the `make signoff` target's own steps (the record says how); a
+`make` at the current commit builds this layout.
 
-- Partition: `SIGNOFF FAIL izoard_sw` (24 passed; failed: ir, slack,
-  clocks). Setup passes (+0.5 ps at SS; -171.2 ps in the thirteenth
-  pass), and so do electrical, drc and lvs. Hold misses at 4 endpoints
-  by up to 19.3 ps at FF, all scan or data inputs of lane 0's bank
-  registers behind leaves that the first ECO split; port skew is 60.9 ps
-  against 47.15, now from early port registers (72 at SS); IR at VSS is
-  0.331% against 0.3%.
+- Partition: `SIGNOFF FAIL izoard_sw` on slack alone (26 passed): hold
+  misses by 2.6 ps at SS at one endpoint, `cfg_data[52]` to
+  `u_regs.req_data_q[52]_reg/D`, a register under the branch that the
+  third pass delayed. Port skew passes (37.1 ps against 47.15; 60.9 in the
+  fourteenth pass), IR passes (VSS 0.277% against 0.3%; 0.331%), setup
+  +11.2 ps, and electrical, drc, lvs and the rest pass.
 - Top: `SIGNOFF FAIL izoard_mre` on the levels check alone (28 passed):
-  setup +2.35 ps, hold +8.1 ps, port skew 15.2 ps. Its ir check passes on
-  this layout (VSS 2.073% against 2.1%, at the one point where the check
-  draws the partition's current), and says that nothing fails under the
-  tool row, so `signoff/pending` no longer lists it; `make
-  check-ir-spread` still gives the spread estimate (VSS 1.11%).
-- Reset, isolation, utilization, IR spread and scan shift (22 chains)
-  pass. Flat timing fails on the partition's own hold miss (-19.3 ps at
-  FF), with setup +0.5 ps and every endpoint constrained. The hand-off
-  passes when run alone (13 of 32 interfaces differ from flat timing by
-  more than 10 ps); the run's own hand-off step overlapped a hand-run of
-  the same target and failed on the rows they wrote over each other.
-- A third ECO pass for the last hold misses (`eco3`, in the tree since
-  52c9a02 and run by hand with `make build/izoard_sw/eco3.odb`; the final
-  stage still reads `eco2`) chose 14 delay cells in a trial, but its route
-  stopped on pins without access points and then ran out of memory beside
-  the run's sign-off.
+  setup +5.2 ps, hold +9.0 ps, port skew 15.0 ps, ir VSS 2.073% against
+  2.1%.
+- Reset, isolation, utilization, IR spread, scan shift and flat timing
+  pass; flat timing, which times the partition's inputs from the top's
+  drivers rather than from its port budget, has no path under +3.1 ps of
+  setup or +7.0 ps of hold. The hand-off passes (12 of 32 interfaces
+  differ from flat timing by more than 10 ps).
+- A fifth ECO pass for the last miss, tried by hand with an incremental
+  route, stopped on pins without access points in each attempt and was
+  not taken into the flow.
 
 The thirteenth pass (runs/signoff-13.rst) is a clean `make -j2 signoff`:
 a clone of main in an empty build folder with an empty HOME, on a 15-CPU
@@ -196,8 +189,8 @@ finding, the four faults above were mended, and then the punt FIFO's two
 reset faults of the fourteenth pass, each for a failing test. RTL
 coverage runs in CI. `signoff/pending` lists nothing now: the top's ir
 row was removed once the check passed on the fourteenth pass's layout,
-and the partition's hold, port skew and IR misses are not listed, so both
-levels report `SIGNOFF FAIL`.
+and the partition's one hold miss of the fifteenth pass (2.6 ps) is not
+listed, so both levels report `SIGNOFF FAIL`.
 
 The tenth pass (runs/signoff-10.rst) changed only the top's flow (commit
 e1b6dd1): the balance of the top's registers against the partition's mean
@@ -272,24 +265,24 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup, layout of 6a42c4d: partition +0.5 ps, top +2.35 ps, flat timing +0.5 ps. Layout of f341dca: partition -171.2 ps at `wr0_meta[27]`, top +10.5 ps | signoff-14, 6a42c4d; signoff-13, f341dca | met in the fourteenth pass's layout (not signed off: the partition fails on hold, port skew and IR) |
+| main clock 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C | sign-off setup, fifteenth pass: partition +11.2 ps, top +5.2 ps, flat timing +3.1 ps. Fourteenth pass: partition +0.5 ps, top +2.35 ps | signoff-15, 290eea1; signoff-14, 6a42c4d | met (not signed off: the partition fails on one hold endpoint) |
 | host clock 800 MHz, asynchronous | met in sign-off at both levels in every mode and corner | signoff-12, 4c85298 | met |
-| hold at SS and FF, 8 ps uncertainty | sign-off, layout of 6a42c4d: partition -19.3 ps at FF (4 endpoints, lane 0 bank registers' scan and data inputs behind split leaves), top +8.1 ps at FF, flat timing -19.3 ps (the same path). Layout of f341dca: partition -20.4 ps (37 endpoints), top +5.0 ps | signoff-14, 6a42c4d; signoff-13, f341dca | open |
-| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass | signoff-14, 6a42c4d | not signed off: `SIGNOFF FAIL izoard_sw` (ir, slack, clocks); `SIGNOFF FAIL izoard_mre` on levels alone |
-| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; fourteenth pass: every port path met at both levels, but the partition's port skew is 60.9 ps against 47.15 (72 port registers early at SS, the lane 0 input valid register 61 ps before the mean); top port skew 15.2 ps | signoff-14, 6a42c4d | open |
+| hold at SS and FF, 8 ps uncertainty | sign-off, fifteenth pass: partition -2.6 ps at SS at one endpoint (`cfg_data[52]` to `u_regs.req_data_q[52]_reg/D`, against its port budget), top +9.0 ps, flat timing +7.0 ps. Fourteenth pass: partition -19.3 ps at FF (4 endpoints) | signoff-15, 290eea1; signoff-14, 6a42c4d | open at the partition (2.6 ps) |
+| modes func, iso, shift | whole sign-off runs in every mode and corner at both levels; sdc, constrained, exceptions and corners pass | signoff-15, 290eea1 | not signed off: `SIGNOFF FAIL izoard_sw` (slack); `SIGNOFF FAIL izoard_mre` on levels alone |
+| tap lanes 613 ps in and out, mirror 424 ps, punt 500 ps of host_clk, pwr 470 ps | budgets in every mode's SDC; fifteenth pass: partition port skew 37.1 ps at SS against 47.15 (60.9 in the fourteenth pass, before the third ECO pass delayed the early branches), top 15.0 ps; every port path meets setup at both levels, and hold except the partition's `cfg_data[52]` (-2.6 ps) | signoff-15, 290eea1 | port skew met; one input hold miss open |
 | decision at most 6 cycles after arrival | 4 cycles, predicted to the cycle in every run | bench, 9e9393e | closed |
 | buffer 4 beats per cycle (`bench_buffer_beats_per_kcycle` at least 4000) | 4000 | bench +test=workload, 1a65ec1 | closed |
 | no drops at the design load (`bench_workload_drops` 0) | 0 | bench +test=workload, 1a65ec1 | closed |
 | about 50,000 cells (estimate), copy queue depth 16 to 48 | 77,900 synthesized (66,200 partition, 11,700 top) at depth 16 | signoff-14, 6a42c4d (sizing, fc12711) | depth 16 is the accepted depth nearest the estimate |
-| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline, and the locked goals `die_width_um`, `die_height_um` and `die_area_um2` pass; the routed engine fills 52.9% of its core, the partition 63.2% of its own | signoff-14 and make check-utilization, 6a42c4d | met |
+| outline twice as tall as wide at 53% utilization | 172 x 344 um (59,168 um2), the frozen outline, and the locked goals `die_width_um`, `die_height_um` and `die_area_um2` pass; the routed engine fills 52.9% of its core, the partition 63.2% of its own | signoff-15 and make check-utilization, 290eea1 | met |
 | tap lanes west, mirror east, punt north, power controls south | floorplan check passes at both levels | make check-floorplan, 88d8fe2 | closed at placement |
 | signals on M1 to M7, M8 and M9 power only | routing, DRC and LVS pass at both levels | signoff-12, 4c85298 | closed |
-| SLVT at most 32% of cells | 339 of 103,400 standard cells in the engine (0.3%), 183 of them in the partition | make check-utilization in the run of signoff-14, 6a42c4d | met |
+| SLVT at most 32% of cells | 341 of 103,492 standard cells in the engine (0.3%), 185 of them in the partition | make check-utilization in the run of signoff-15, 290eea1 | met |
 | bumps on a 40 um pitch, switched-rail bumps only over the partition | 32 sites, phase fixed to the outline: VSS 16, VDD 4 in the west column, VDD_SW 12 over the partition | make bumps, ebe30a7 | closed |
-| static IR drop at most 3% at 1.25 times the workload (2.1% top, 0.3% partition at the workload) | partition VSS 0.331% (2.32 mV at `clkbuf_3_5_0_clk`) against 0.3%; top VDD 1.131%, VDD_SW 0.699%, VSS 2.073% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.21%, VDD_SW 1.06%, VSS 1.11% (estimate). Twelfth pass: partition 0.29% | signoff-14 and make check-ir-spread, 6a42c4d | open at the partition; met at the top |
-| flat timing over both levels in every mode and corner | layout of 6a42c4d: setup +0.5 ps at SS, hold -19.3 ps at FF inside the partition (its own sign-off miss), 0 unconstrained endpoints. Layout of f341dca: setup +3.9 ps, hold -12.1 ps | make check-flat-timing in the run of signoff-14; signoff-13 | open |
+| static IR drop at most 3% at 1.25 times the workload (2.1% top, 0.3% partition at the workload) | partition VSS 0.277%, VDD_SW 0.268% (0.331% in the fourteenth pass, before the third ECO pass moved two clock buffers off a shared rail); top VDD 1.131%, VDD_SW 0.700%, VSS 2.073% at u_sw's centre line, where the check draws the partition's whole current; with that current spread over the partition's via arrays, make check-ir-spread gives the top VDD 1.21%, VDD_SW 1.06%, VSS 1.11% (estimate) | signoff-15 and make check-ir-spread, 290eea1 | met |
+| flat timing over both levels in every mode and corner | fifteenth pass: passes in func, iso and shift, setup +3.1 ps at SS, hold +7.0 ps, 0 unconstrained endpoints. Fourteenth pass: hold -19.3 ps | make check-flat-timing in the run of signoff-15, 290eea1 | met |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
-| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated as predicted | make check-isolation in the run of signoff-14, 6a42c4d | met |
+| isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated as predicted | make check-isolation in the run of signoff-15, 290eea1 | met |
 | scan chains within one domain, at most 1,500 flops | 17 of up to 1,410 and 1 of 540 in the partition, 4 at the top; on the final netlists the shift simulation passes through all 22 chains (27,720 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and make check-reset in the run of signoff-14, 6a42c4d | met |
 | RTL coverage, 90% of lines and branches | coverage check passes at both levels on the RTL of 6a42c4d; figures of 1a65ec1: top lines 99.75%, branches 99.69%; partition lines 99.66%, branches 99.62% | signoff-14 (check), signoff-12 (figures) | met; in CI (make signoff-coverage) |
 | mutants (26 of 30, 14 of 20 in control) | mutant check passes at both levels on the RTL of 6a42c4d, partition 26 of 30 with the same four survivors as before; signoff-12 figures: top 27 of 30 and 19 of 20, partition 26 of 30 and 18 of 20 | signoff-14, 6a42c4d; signoff-12 | met |
