@@ -298,7 +298,7 @@ Project checks
    PASS flat-timing func, iso, shift: no negative setup or hold slack at slow and fast; func setup +3.1 ps at SS
         (pwr_iso_en to u_lane0.wr_eop_reg/D), hold +7.0 ps; 0 unconstrained endpoints
    PASS scan-shift izoard_sw: 18 chains, 24484 flops, longest 1410 (4262 shift cycles at 4.0 ns)
-   (scan-shift izoard_mre, over both levels' final netlists, was still running when this record was written)
+   PASS scan-shift izoard_mre: 22 chains, 27720 flops, longest 1410 (4262 shift cycles at 4.0 ns)
 
 Flat timing passes where the partition's sign-off fails: over both
 levels the partition's ``cfg_data`` inputs are timed from what drives them

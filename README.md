@@ -56,8 +56,8 @@ rest as the `make signoff` target's own steps (the record says how); a
 - Top: `SIGNOFF FAIL izoard_mre` on the levels check alone (28 passed):
   setup +5.2 ps, hold +9.0 ps, port skew 15.0 ps, ir VSS 2.073% against
   2.1%.
-- Reset, isolation, utilization, IR spread, scan shift and flat timing
-  pass; flat timing, which times the partition's inputs from the top's
+- Reset, isolation, utilization, IR spread, scan shift (22 chains) and
+  flat timing pass; flat timing, which times the partition's inputs from the top's
   drivers rather than from its port budget, has no path under +3.1 ps of
   setup or +7.0 ps of hold. The hand-off passes (12 of 32 interfaces
   differ from flat timing by more than 10 ps).
@@ -283,7 +283,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | flat timing over both levels in every mode and corner | fifteenth pass: passes in func, iso and shift, setup +3.1 ps at SS, hold +7.0 ps, 0 unconstrained endpoints. Fourteenth pass: hold -19.3 ps | make check-flat-timing in the run of signoff-15, 290eea1 | met |
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated as predicted | make check-isolation in the run of signoff-15, 290eea1 | met |
-| scan chains within one domain, at most 1,500 flops | 17 of up to 1,410 and 1 of 540 in the partition, 4 at the top; on the final netlists the shift simulation passes through all 22 chains (27,720 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and make check-reset in the run of signoff-14, 6a42c4d | met |
+| scan chains within one domain, at most 1,500 flops | 17 of up to 1,410 and 1 of 540 in the partition, 4 at the top; on the final netlists the shift simulation passes through all 22 chains (27,720 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and make check-reset in the run of signoff-15, 290eea1 | met |
 | RTL coverage, 90% of lines and branches | coverage check passes at both levels on the RTL of 6a42c4d; figures of 1a65ec1: top lines 99.75%, branches 99.69%; partition lines 99.66%, branches 99.62% | signoff-14 (check), signoff-12 (figures) | met; in CI (make signoff-coverage) |
 | mutants (26 of 30, 14 of 20 in control) | mutant check passes at both levels on the RTL of 6a42c4d, partition 26 of 30 with the same four survivors as before; signoff-12 figures: top 27 of 30 and 19 of 20, partition 26 of 30 and 18 of 20 | signoff-14, 6a42c4d; signoff-12 | met |
 
