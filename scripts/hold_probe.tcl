@@ -16,6 +16,13 @@ source $flow_dir/common/layout.tcl
 set db $::env(PROBE_DB)
 load_layout $db {slow fast}
 set ::clock_tree_built 1
+# The extraction is read before the constraints as well, so that the ports'
+# reference register is chosen on the routed clocks, as the ECO stages and
+# sign-off choose it; read after only, it put hold at req_data_q[40]/D at
+# -23.6 ps in the fifteenth pass's third ECO, where the stages read -6.8.
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/$db.spef
+}
 read_constraints
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/$db.spef
