@@ -185,7 +185,8 @@ fourteenth pass, hold went from -19.3 ps at FF on 4 endpoints to -2.6 ps
 at SS on one, port skew from 60.9 to 37.1 ps and the VSS drop from
 0.331% to 0.277%. The one miss is an input path: ``cfg_data[52]``
 through its input buffer and one HB1xp67 that the fourth pass added, to
-a register under the branch that the third pass delayed by 81 ps at SS.
+a register under the branch that the third pass put behind an HB3xp67
+(81.2 ps of cell delay at SS on the extraction).
 Sign-off times the port from
 ``gen_copy[2].u_copy_queue.gen_entry[6].entry_q[68]_reg``. The fourth pass
 chose the chain for a miss under its 8 ps margin on the third pass's
@@ -323,10 +324,10 @@ What is open
   route every net again, which moved hold by up to 14 ps here, and the
   incremental route does not end clean on these databases: its pins
   without access points are the limit to remove first.
-- The third pass delays a branch of 270 registers by 81 ps at SS to bring
-  70 port registers into the port-skew window, and hold into that branch
-  then needs chains; a tree that clocks the port registers near the mean
-  from the start would need neither.
+- The third pass puts a branch of 270 registers behind an HB3xp67 (81.2 ps
+  of cell delay at SS) to bring its 70 port registers into the port-skew
+  window, and hold into that branch then needs chains; a tree that clocks
+  the port registers near the mean from the start would need neither.
 - This is not a clean run from an empty build folder, and the global
   route's legalization cliff that a second machine showed at 6457d72 is
   not removed.
