@@ -314,10 +314,13 @@ whole sign-off of the partition and then of the top (`--record` writes
 `runs/signoff.csv`), the project's own checks (`make checks`) and the
 top's hand-off views (`make handoff`: GDS, LEF, Liberty at three corners,
 netlists, SPEF and each mode's SDC, in `build/handoff/`). The layout
-stages are `synth`, `place`, `stitch`, `cts`, `groute`, `route`, `eco`, `eco2` and
-`final`, each a target of its own that saves a database in
-`build/LEVEL/`; each level ends with a second ECO pass (`eco2`), which at
-the partition only swaps cells to SLVT. Other targets: `make views` (the SRAM power views),
+stages are `synth`, `place`, `stitch`, `cts`, `groute`, `route`, `eco`, `eco2`,
+at the partition `eco3` and `eco4`, and `final`, each a target of its own
+that saves a database in `build/LEVEL/`. The top ends with a second ECO
+pass (`eco2`); at the partition the second pass only swaps cells to SLVT,
+the third delays early port register branches, moves listed clock buffers
+and adds delay chains, and the fourth swaps cells and adds delay chains
+once more, each of the last two routing every data net again. Other targets: `make views` (the SRAM power views),
 `make abstract`, `make partition-views`, `make bumps`, `make
 grid-estimate` (the static drop of one supply at the top's placement, an
 estimate for comparing grids), and `make model` (the two Murphi models,
