@@ -117,7 +117,11 @@ PICTURE_OPTIONS_$(TOP) := -rd partition_def=$(BUILD)/$(PARTITION)/final.def \
 # in the fourteenth pass the second left four hold endpoints at FF (down to
 # -19.3 ps), 72 port registers clocked more than 47.15 ps before the mean
 # at SS, and a ground drop of 0.331% under two clock buffers on one rail.
-ECO_LAST_$(PARTITION) := eco4
+# A fourth (eco4) mends what the third's route left, and a fifth (eco5),
+# which routes nothing, swaps to SLVT the leaf clock buffers of port
+# registers whose input hold is short (fifteenth pass: one endpoint at
+# -2.6 ps at SS in sign-off).
+ECO_LAST_$(PARTITION) := eco5
 ECO_LAST_$(TOP) := eco2
 
 define level_rules
@@ -245,6 +249,15 @@ $(BUILD)/$(1)/stamps/eco4: $(BUILD)/$(1)/eco3.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_
 
 $(BUILD)/$(1)/eco4.odb: $(BUILD)/$(1)/stamps/eco4
 	$(call RUN_STAGE,$(1),eco4,$(FLOW)/common/eco.tcl,ECO_SOURCE=eco3 ECO_STAGE=eco4,$(LAYOUT_THREADS))
+
+# A fifth pass (eco5) swaps leaf clock buffers to their SLVT twins and
+# routes nothing (flow/common/eco_leaves.tcl).
+$(BUILD)/$(1)/stamps/eco5: $(BUILD)/$(1)/eco4.odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
+	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/eco_leaves.tcl $(LAYOUT_TCL) \
+	  "$(FLOW)/$(1)/setup.tcl#ECO FIFTH PASS" $(LAYOUT_VIEWS_$(1)) ECO_SOURCE=eco4
+
+$(BUILD)/$(1)/eco5.odb: $(BUILD)/$(1)/stamps/eco5
+	$(call RUN_STAGE,$(1),eco5,$(FLOW)/common/eco_leaves.tcl,ECO_SOURCE=eco4 ECO_STAGE=eco5,$(LAYOUT_THREADS))
 
 $(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/$(ECO_LAST_$(1)).odb $(LAYOUT_LIBS) $(LAYOUT_VIEWS_$(1)) FORCE
 	@$(STAMP) $$@ $$< $(SDC_$(1)) $(wildcard $(FLOW)/$(1)/*.sdc) $(FLOW)/common/final.tcl $(LAYOUT_TCL) \

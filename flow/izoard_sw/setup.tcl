@@ -377,3 +377,18 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "eco4"} {
   unset -nocomplain eco_port_clock_limit
   unset -nocomplain eco_leaf_split_distance
 }
+
+# ECO FIFTH PASS
+# In the fifteenth pass sign-off read one hold miss after the fourth pass:
+# -2.6 ps at SS from cfg_data[52] into u_regs.req_data_q[52] (-1.2 ps on the
+# stage's extraction), a port register whose leaf, clkbuf_leaf_19_clk_regs,
+# lies below the branch that the third pass delayed, so that it is clocked
+# after the ports' reference register. A trial of an incremental route of
+# one delay cell there stopped on pins without access points in each
+# attempt, and a route of every net moves hold by up to 14 ps, so the fifth
+# pass routes nothing: it swaps the leaf buffers of port registers with
+# less hold than the margin to their SLVT twins (flow/common/eco_leaves.tcl).
+# In a probe on the fourth pass's database that leaf's swap read +6.5 ps
+# at SS and +3.3 ps at FF at that input, and left setup at +11.2 ps.
+set eco_leaf_hold_margin 6             ;# ps
+set eco_leaf_setup_guard 20            ;# ps

@@ -315,12 +315,14 @@ whole sign-off of the partition and then of the top (`--record` writes
 top's hand-off views (`make handoff`: GDS, LEF, Liberty at three corners,
 netlists, SPEF and each mode's SDC, in `build/handoff/`). The layout
 stages are `synth`, `place`, `stitch`, `cts`, `groute`, `route`, `eco`, `eco2`,
-at the partition `eco3` and `eco4`, and `final`, each a target of its own
-that saves a database in `build/LEVEL/`. The top ends with a second ECO
-pass (`eco2`); at the partition the second pass only swaps cells to SLVT,
-the third delays early port register branches, moves listed clock buffers
-and adds delay chains, and the fourth swaps cells and adds delay chains
-once more, each of the last two routing every data net again. Other targets: `make views` (the SRAM power views),
+at the partition `eco3`, `eco4` and `eco5`, and `final`, each a target of
+its own that saves a database in `build/LEVEL/`. The top ends with a second
+ECO pass (`eco2`); at the partition the second pass only swaps cells to
+SLVT, the third delays early port register branches, moves listed clock
+buffers and adds delay chains, and the fourth swaps cells and adds delay
+chains once more, each of these two routing every data net again; the
+fifth routes nothing and swaps to SLVT the leaf clock buffers of port
+registers whose input hold is short. Other targets: `make views` (the SRAM power views),
 `make abstract`, `make partition-views`, `make bumps`, `make
 grid-estimate` (the static drop of one supply at the top's placement, an
 estimate for comparing grids), and `make model` (the two Murphi models,
