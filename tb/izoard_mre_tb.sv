@@ -1873,6 +1873,7 @@ module izoard_mre_tb;
     int     lead_beats[5] = '{5, 5, 4, 4, 2};
     bit     lead_eop[5] = '{1, 0, 0, 0, 0};
     int     lead_gap[5] = '{0, 0, 0, 1, 0};
+    longint pair_stamp[$];
     Response response;
 
     // SLOT REUSE
@@ -2009,6 +2010,31 @@ module izoard_mre_tb;
     checkpoint("stalled channels under one-beat heads");
     if (delta(16'h104) + delta(16'h106) != 0 || delta(16'h105) == 0)
       report_error("drops of one-beat heads into stalled channels were not all for want of a credit");
+
+    // BOTH LANES AT SOP IN CONSECUTIVE CYCLES
+    // Both lanes, lane 1 alone or lane 0 alone start a one-beat head, and both lanes start another in the next
+    // cycle, lane 0 to mir0 and lane 1 to mir1. Each lane still has a free stripe register for its second head,
+    // and slots and credits are plentiful, so every head is admitted.
+    pair_stamp.delete();
+    for (int round = 0; round < 6; round++) begin
+      settle(20);
+      start = cycle + 10;
+      for (int lane = 0; lane < LANES; lane++)
+        if (round % 3 == 0 || round % 3 == 2 - lane)
+          pair_stamp.push_back(put_head(lane, start, 27 + lane, 1));
+      for (int lane = 0; lane < LANES; lane++)
+        pair_stamp.push_back(put_head(lane, start + 1, 27 + lane, 1));
+    end
+    checkpoint("both lanes at sop in consecutive cycles");
+    foreach (pair_stamp[k]) begin
+      Head head = head_of(pair_stamp[k]);
+      if (head == null || !head.delivered[head.lane])
+        report_error($sformatf("one-beat head %0d of the consecutive sops not delivered", k));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (delta(16'h100 + 4 * lane) + delta(16'h101 + 4 * lane) + delta(16'h102 + 4 * lane) != 0)
+        report_error($sformatf("lane %0d dropped heads at sops in consecutive cycles with slots, credits and room",
+                               lane));
   endtask
 
   // LFSR AND SAMPLING RULES
