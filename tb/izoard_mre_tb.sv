@@ -2198,12 +2198,15 @@ module izoard_mre_tb;
     longint      old_stamp;
     longint      new_stamp;
     localparam int HELD_READS = 8;
+    localparam int CARRY_HEADS = 65600;
     int          tags[HELD_READS];
     int          position[HELD_READS];
     int          kept;
     int          copies_after;
     int          unmapped[9] = '{16'h022, 16'h02F, 16'h039, 16'h0FF, 16'h103, 16'h107, 16'h10F, 16'h200, 16'hFFFF};
     int          unknown_ops[5] = '{0, 3, 4, 7, 15};
+    int          first_id;
+    int          dropped;
     Response     response;
 
     void'(write_session(1, 1, 32'hFFFF_FFFF, 4'b0001, 8, 1));
@@ -2338,6 +2341,30 @@ module izoard_mre_tb;
     if (kept < 4 || kept == HELD_READS)
       report_error($sformatf("%0d of %0d reads kept while the punt stream was blocked", kept, HELD_READS));
     checkpoint("held responses");
+
+    // A COUNT PAST 65,535
+    // With mir2 stalled and its queue full, one-beat heads on lane 0 in every cycle are all dropped for want of
+    // a credit, until the lane 0 credit-drop counter at 0x101 has passed 65,535. It must then give exactly the
+    // heads that were not delivered.
+    void'(write_session(11, 1, 32'hFFFF_FFFF, 4'b0100, 1, 11));
+    ready_mode[2] = READY_OFF;
+    settle(10);
+    first_id = heads.size();
+    at = cycle + 10;
+    for (int k = 0; k < CARRY_HEADS; k++)
+      void'(put_head(0, at + k, 11, 1));
+    wait_lanes_idle();
+    settle(40);
+    ready_mode[2] = READY_ON;
+    checkpoint("credit drops past 65,535");
+    dropped = 0;
+    for (int id = first_id; id < heads.size(); id++)
+      if (heads[id].lane == 0 && heads[id].sampled && !heads[id].delivered[2])
+        dropped++;
+    if (dropped < 65536)
+      report_error($sformatf("only %0d heads dropped for want of a credit, the count never passed 65,535", dropped));
+    if (delta(16'h101) != dropped)
+      report_error($sformatf("lane 0 credit drops read %0d after %0d heads were dropped", delta(16'h101), dropped));
   endtask
 
   // RANDOM STRESS
