@@ -1196,11 +1196,11 @@ sign-off figure.
      - 4000 and 0
      - ``+test=workload``, 1a65ec1
    * - mutants caught at the top
-     - 27 of 30, and 19 of 20 in control
-     - sign-off mutants, 1a65ec1
+     - 27 of 30, and 20 of 20 in control
+     - sign-off mutants, e9129ea
    * - mutants caught in the partition
-     - 26 of 30, and 18 of 20 in control
-     - sign-off mutants, 1a65ec1
+     - 26 of 30, and 19 of 20 in control
+     - sign-off mutants, e9129ea
    * - worst setup slack at SS after placement
      - partition +8.2 ps on ``clk`` and positive on ``host_clk``, top
        met
@@ -1209,20 +1209,24 @@ sign-off figure.
      - pass at both levels
      - sign-off early run, 88d8fe2
 
-The four mutants that survive in the partition's draw, and two of its
-control draw, cannot be shown in a short run:
+The mutants that survive at either level cannot be shown in a short run:
 
 - Three need the free map almost empty (pool positions 0 to 2 empty,
-  exactly one free slot, or fewer than two valid pool entries). At most
-  about 75 slots are ever held, so none of them can be reached.
+  exactly one free slot, or slots 16 to 127 all held). At most about 76
+  slots are ever held, so none of them can be reached.
 - One inverts the reset of the lane 1 room-drop counter, which shows only
-  after 65,536 room drops. A lane 1 drop needs a lane 1 stripe write that
-  waits behind lane 0, so about 260,000 cycles would be needed.
+  after 65,536 room drops. A lane 1 drop needs a lane 0 write collision
+  and reads that return credits, about 0.22 drops a cycle at best, so
+  about 300,000 cycles would be needed.
 - One holds a clock gate's test enable at 0, which shows only with
   ``scan_en`` high, and ``scan_en`` is held low in every functional mode.
 - One reloads the read data of a buffer bank on write cycles. The
   arbiter captures read data one edge after the read, before any later
   write, so no output can change.
+- One releases the host side of the punt FIFO's reset one ``host_clk``
+  edge early. The first punt word after a host reset then comes about one
+  host cycle sooner, still within the bound in the interface ("Resets,
+  isolation and power sequence").
 
 RTL freeze
 ----------
