@@ -1440,3 +1440,83 @@ this file.
      -
      -
      - 2,169; signoff-15.rst
+   * - signoff-16
+     - 1235d4d
+     - izoard_sw
+     - fifth ECO, final
+     - +11.2
+     - 0
+     - +3.3 (FF)
+     - 
+     - 0
+     - 15,769; signoff-16.rst
+   * - signoff-16
+     - 1235d4d
+     - izoard_sw
+     - sign-off (SIGNOFF PASS)
+     - +11.2
+     - 
+     - +3.4 (TT)
+     - 
+     - 
+     - 15,769; signoff-16.rst
+   * - signoff-16
+     - 1235d4d
+     - izoard_mre
+     - tree
+     - -35.0
+     - 
+     - -3.0 (FF)
+     - 
+     - 
+     - 2,129; signoff-16.rst
+   * - signoff-16
+     - 1235d4d
+     - izoard_mre
+     - global route
+     - -8.2
+     - 
+     - -31.4 (FF)
+     - 0
+     - 
+     - 2,156; signoff-16.rst
+   * - signoff-16
+     - 1235d4d
+     - izoard_mre
+     - detailed route
+     - -11.4
+     - 
+     - -14.5 (FF)
+     - 
+     - 0
+     - 2,156; signoff-16.rst
+   * - signoff-16
+     - 1235d4d
+     - izoard_mre
+     - ECO
+     - -2.0
+     - 
+     - +7.5 (FF)
+     - 
+     - 0
+     - 2,169; signoff-16.rst
+   * - signoff-16
+     - 1235d4d
+     - izoard_mre
+     - second ECO
+     - -1.7
+     - 
+     - +7.9 (FF)
+     - 
+     - 0
+     - 2,170; signoff-16.rst
+   * - signoff-16
+     - 1235d4d
+     - izoard_mre
+     - sign-off (SIGNOFF PASS)
+     - +8.0
+     - 
+     - +8.2 (FF)
+     - 
+     - 
+     - 2,170; signoff-16.rst
