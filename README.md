@@ -82,10 +82,15 @@ repair reached +18 ps, and the stage ended at -184.6 ps setup and
 now moves hold buffers next to the register pins that need them, checks
 every legalization, and repeats its last repair until the legalization
 loses no setup; on the same tree database of 6457d72 it ends at +18.3 ps
-setup and +0.6 ps hold. No clean `make signoff` from an empty build
-folder has passed since that failure: the thirteenth pass's clean run
-(runs/signoff-13.rst) reached both levels' sign-off and failed there, and
-the sixteenth pass is not a clean run.
+setup and +0.6 ps hold. The seventeenth pass (runs/signoff-17.rst) is a
+clean `make -j2 signoff` on this project's build machine, from an empty
+build folder with an empty HOME, stopped once at the partition's final
+stage and started again at 31b719b. It rebuilt the sixteenth pass's
+layout (the partition's databases byte for byte through its final stage,
+the top's DEF and netlist) and its own sign-off steps give `SIGNOFF PASS`
+at both levels with the same figures. A placement constraint that keeps
+the write port's input registers next to the `wr*` pins is not in the
+flow.
 
 Release 1.0 is the layout of commit e1b6dd1, built and checked by one
 `make signoff` from a clean checkout in an empty build folder
@@ -129,8 +134,8 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated as predicted | make check-isolation in the run of signoff-16, 1235d4d | met |
 | scan chains within one domain, at most 1,500 flops | 17 of up to 1,410 and 1 of 540 in the partition, 4 at the top; on the final netlists the shift simulation passes through all 22 chains (27,720 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and make check-reset in the run of signoff-16, 1235d4d | met |
-| RTL coverage, 90% of lines and branches | top lines 99.76%, branches 99.70%; partition lines 99.67%, branches 99.63% | signoff-16, 1235d4d | met; in CI (make signoff-coverage) |
-| mutants (26 of 30, 14 of 20 in control) | with the bench of e9129ea: top 27 of 30 and 20 of 20, partition 26 of 30 and 19 of 20; the survivors and why no short run shows them are in doc/spec.rst, "Results". The layout's own runs (bench of 1235d4d): top 27 and 19, partition 26 and 18 | sign-off mutants, e9129ea; signoff-16, 1235d4d | met |
+| RTL coverage, 90% of lines and branches | 100% of lines and branches at both levels with the bench of 31b719b (99.76% and 99.70% at the top, 99.67% and 99.63% in the partition with the bench of 1235d4d) | signoff-17, 31b719b; signoff-16, 1235d4d | met; in CI (make signoff-coverage) |
+| mutants (26 of 30, 14 of 20 in control) | top 27 of 30 and 20 of 20, partition 26 of 30 and 19 of 20; the survivors and why no short run shows them are in doc/spec.rst, "Results" (18 and 19 of 20 in control with the bench of 1235d4d) | signoff-17, 31b719b; signoff-16, 1235d4d | met |
 
 ## Tools
 
