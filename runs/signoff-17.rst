@@ -113,6 +113,5 @@ Project checks and hand-off
 ---------------------------
 
 The run's ``make checks`` step was still running when this record was
-written: reset, isolation, utilization, IR spread and flat timing in
-func, iso and shift had passed, and the scan shift and the hand-off had
-not yet ended.
+written: reset, isolation, utilization and IR spread had passed, and
+flat timing, the scan shift and the hand-off had not yet ended.
