@@ -1520,3 +1520,23 @@ this file.
      - 
      - 
      - 2,170; signoff-16.rst
+   * - signoff-17
+     - 31b719b
+     - izoard_sw
+     - clean make signoff, sign-off (SIGNOFF PASS)
+     - +11.2
+     - 
+     - +3.4 (TT)
+     - 
+     - 
+     - 15,769; signoff-17.rst
+   * - signoff-17
+     - 31b719b
+     - izoard_mre
+     - clean make signoff, sign-off (SIGNOFF PASS)
+     - +8.0
+     - 
+     - +8.2 (FF)
+     - 
+     - 
+     - 2,170; signoff-17.rst

@@ -112,6 +112,33 @@ the sixteenth pass's sign-off, and with them:
 Project checks and hand-off
 ---------------------------
 
-The run's ``make checks`` step was still running when this record was
-written: reset, isolation, utilization and IR spread had passed, and
-flat timing, the scan shift and the hand-off had not yet ended.
+The run's ``make checks`` and ``make handoff`` steps:
+
+.. code-block:: text
+
+   PASS reset-check izoard_mre: 17 control outputs known at all 8193 samples over 506 clk cycles from reset
+   PASS isolation-check izoard_mre: every clamped output low at all 1692 samples with each u_sw output forced unknown
+   PASS utilization izoard_sw, izoard_mre
+   PASS ir-spread: VDD, VDD_SW, VSS within 2.0% (estimate)
+   PASS flat-timing func, iso, shift: setup +6.7 ps at SS, hold +6.9 ps
+   PASS scan-shift izoard_sw: 18 chains, 24484 flops; izoard_mre: 22 chains, 27720 flops
+   PASS handoff-readback (three modes, three corners), handoff-flat, handoff-upf (2 differences from the power intent)
+   32 interface checks compared, 12 differ by more than 10 ps, 24 rows timed in one view only
+
+The run ended at 09:44 with no failed step: its list of failed steps is
+empty, and the target printed no ``signoff: failed`` line. It took 3.5
+hours before the stop and 2.5 hours after it, with the sixteenth pass's
+runs on the same machine for much of the first part.
+
+What is open
+------------
+
+- The run was stopped and started again once, at a new commit. Every
+  stage before the stop was taken as built, since none of its inputs had
+  changed.
+- The write port's input registers are not held next to the ``wr*`` pins.
+  In the final partition the ``wr*`` inputs reach their first register
+  at a median of 15 um from the pin and up to 141 um away (a probe by
+  hand, not in the tree).
+- Only this machine was used. The run does not show that another machine
+  gives the same layout.

@@ -87,8 +87,9 @@ clean `make -j2 signoff` on this project's build machine, from an empty
 build folder with an empty HOME, stopped once at the partition's final
 stage and started again at 31b719b. It rebuilt the sixteenth pass's
 layout (the partition's databases byte for byte through its final stage,
-the top's DEF and netlist) and its own sign-off steps give `SIGNOFF PASS`
-at both levels with the same figures. A placement constraint that keeps
+the top's DEF and netlist). Its own sign-off steps give `SIGNOFF PASS`
+at both levels with the same figures, and its checks and hand-off pass.
+A placement constraint that keeps
 the write port's input registers next to the `wr*` pins is not in the
 flow.
 
