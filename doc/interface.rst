@@ -436,8 +436,10 @@ reset and its clamps close. The mirror clamps close at once
 punt clamps close at the second ``host_clk`` edge after ``rst_n`` falls,
 so the host sees the punt channel stop on a clock edge. Decisions stop:
 ``tapL_dec_valid`` is low from the first rising edge of ``clk`` after
-``rst_n`` falls. A sop beat in the first cycle after reset ends is handled
-normally (it meets disabled sessions).
+``rst_n`` falls. A sampled decision shown in the cycle in which ``rst_n``
+falls is cleared with the counters, so each "lane L heads sampled"
+counter reads zero when the reset ends. A sop beat in the first cycle
+after reset ends is handled normally (it meets disabled sessions).
 
 Switched reset (``pwr_sw_rst_n``). The switched domain is held in reset
 while ``pwr_sw_rst_n`` is low, while ``rst_n`` is low, or while isolation

@@ -986,8 +986,19 @@ module izoard_mre_tb;
       ready_mode[d] = READY_ON;
   endtask
 
-  task automatic assert_main_reset();
-    @(negedge clk);
+  // Waits for a cycle in which the lane's decision port shows a sampled head, and lets rst_n fall in it. The lane
+  // counts that sample in its sampled counter at the edge that ends the cycle, so the reset must drop the count:
+  // the counter reads zero plus the samples decided after the release.
+  task automatic assert_main_reset_on_sample(int lane);
+    for (int waited = 0; waited < 400; waited++) begin
+      @(negedge clk);
+      if (dec_sample[lane] === 1'b1) begin
+        #(0.2);
+        rst_n = 0;
+        return;
+      end
+    end
+    report_error($sformatf("lane %0d showed no sampled decision in 400 cycles before the main reset", lane));
     #(0.2);
     rst_n = 0;
   endtask
@@ -1151,8 +1162,9 @@ module izoard_mre_tb;
         settle(200);
       end
 
-      // Planned beats and a session write run on through the reset and are ignored there.
-      assert_main_reset();
+      // Planned beats and a session write run on through the reset and are ignored there. The reset falls in a
+      // cycle with a sampled decision on lane 0 in the first round and on lane 1 in the second.
+      assert_main_reset_on_sample(round);
       traffic_on = '{0, 0};
       lane_left_open = '{0, 0};
       void'(write_session(6, 1, 32'hFFFF_FFFF, 4'b0001, 8, 6, cycle + 30));
