@@ -1190,17 +1190,23 @@ sign-off figure.
    * - testbench, twelve runs (``workload``, ``main_reset``,
        ``host_reset``, ``switch_reset``, ``power``, ``queue``, ``slots``,
        ``lfsr``, ``protocol``, ``config``, ``stress`` with seeds 1 and 2)
-     - all pass at both levels, 43 to 49 s for the check with its build
-     - sign-off bench, 1a65ec1
+     - all pass at both levels, 27 and 30 s for the check with its build
+     - sign-off bench, 6a4c4bb
    * - ``buffer_beats_per_kcycle``, and heads dropped in the workload
      - 4000 and 0
      - ``+test=workload``, 1a65ec1
    * - mutants caught at the top
      - 27 of 30, and 20 of 20 in control
-     - sign-off mutants, e9129ea
+     - sign-off mutants, 6a4c4bb
    * - mutants caught in the partition
      - 26 of 30, and 19 of 20 in control
-     - sign-off mutants, e9129ea
+     - sign-off mutants, 6a4c4bb
+   * - a lane's sampled-event register that keeps its value through the
+       main reset (``sampled_event`` in the tap lane, both lanes)
+     - caught by ``+test=main_reset``, whose resets fall in cycles with a
+       sampled decision; the other eleven runs pass
+     - the twelve bench runs on that change, built as the sign-off
+       builds them, 6a4c4bb
    * - worst setup slack at SS after placement
      - partition +8.2 ps on ``clk`` and positive on ``host_clk``, top
        met
