@@ -1191,7 +1191,7 @@ sign-off figure.
        ``host_reset``, ``switch_reset``, ``power``, ``queue``, ``slots``,
        ``lfsr``, ``protocol``, ``config``, ``stress`` with seeds 1 and 2)
      - all pass at both levels, 27 and 30 s for the check with its build
-     - sign-off bench, 6a4c4bb
+     - sign-off bench, 6a4c4bb (runs/bench-1.rst)
    * - ``buffer_beats_per_kcycle``, and heads dropped in the workload
      - 4000 and 0
      - ``+test=workload``, 1a65ec1

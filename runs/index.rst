@@ -1540,3 +1540,13 @@ this file.
      - 
      - 
      - 2,170; signoff-17.rst
+   * - bench-1
+     - 6a4c4bb
+     - both
+     - bench, coverage, mutants; gate-level runs on synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-1.rst

@@ -100,7 +100,7 @@ run (seen on that change to `rtl/mre_tap_lane.sv`, with the other eleven
 runs passing). With this bench the sign-off command's bench, coverage and
 mutant checks pass at both levels, and its gate-level runs pass on both
 levels' synthesized netlists from all four starts (the top's with the
-partition's views from placement). The signed-off final netlists were
+partition's views from placement; runs/bench-1.rst). The signed-off final netlists were
 simulated with the bench of 31b719b; they have not been simulated with
 this one, as no routed layout was rebuilt for it.
 
@@ -146,8 +146,8 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | SRAM power 3.0, 1.5, 0.8 mW per macro | power views with internal power removed; each keeps 128.9 uW of leakage, about 1.8 mW over the specified total for the 14 macros, so power and IR figures err high (estimate, typical-only Liberty) | make views | open: kept on the safe side for IR |
 | isolation check on the final netlist | passes on the final netlists: every clamped output low at all 1,692 samples with each u_sw output forced unknown, 196 decisions while isolated as predicted | make check-isolation in the run of signoff-16, 1235d4d | met |
 | scan chains within one domain, at most 1,500 flops | 17 of up to 1,410 and 1 of 540 in the partition, 4 at the top; on the final netlists the shift simulation passes through all 22 chains (27,720 flops, 4,262 shift cycles), and the four-state reset check passes (17 control outputs known at 8,193 samples) | make check-scan and make check-reset in the run of signoff-16, 1235d4d | met |
-| RTL coverage, 90% of lines and branches | 100% of lines and branches at both levels with the bench of 6a4c4bb, as with that of 31b719b (99.76% and 99.70% at the top, 99.67% and 99.63% in the partition with the bench of 1235d4d) | sign-off coverage, 6a4c4bb; signoff-17, 31b719b; signoff-16, 1235d4d | met; in CI (make signoff-coverage) |
-| mutants (26 of 30, 14 of 20 in control) | top 27 of 30 and 20 of 20, partition 26 of 30 and 19 of 20, with the bench of 6a4c4bb as with that of 31b719b; the survivors and why no short run shows them are in doc/spec.rst, "Results" (18 and 19 of 20 in control with the bench of 1235d4d) | sign-off mutants, 6a4c4bb; signoff-17, 31b719b; signoff-16, 1235d4d | met |
+| RTL coverage, 90% of lines and branches | 100% of lines and branches at both levels with the bench of 6a4c4bb, as with that of 31b719b (99.76% and 99.70% at the top, 99.67% and 99.63% in the partition with the bench of 1235d4d) | bench-1, 6a4c4bb; signoff-17, 31b719b; signoff-16, 1235d4d | met; in CI (make signoff-coverage) |
+| mutants (26 of 30, 14 of 20 in control) | top 27 of 30 and 20 of 20, partition 26 of 30 and 19 of 20, with the bench of 6a4c4bb as with that of 31b719b; the survivors and why no short run shows them are in doc/spec.rst, "Results" (18 and 19 of 20 in control with the bench of 1235d4d) | bench-1, 6a4c4bb; signoff-17, 31b719b; signoff-16, 1235d4d | met |
 
 ## Tools
 
